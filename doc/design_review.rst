@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers with no part in
+it, given only the requirements and the plan. Concrete cases were worked
+through it step by step, and its budgets were recomputed. The address map
+(both read modes touch each bank once), the 5-cycle operand latency, the I,
+Q and X stage budgets, the macro area and the pin counts per edge held. The
+first twelve rows below are the faults that could be shown, each with its
+failing case. The last six come from a second reading, made the same way
+once the port-level contract was written. The fixes are in the
+*Specification* and in *Interface*. Later work that changes the
+architecture gets the same review, and its findings are added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A finished tile had no hold. Once its STAGE completed, later fills
+       could replace it, and a later read of the tile got zeros or a
+       WRITEBACK of it hung.
+     - high
+     - A D entry is held from allocation until a WRITEBACK or a read
+       without ``reuse``, or a RELEASE. It counts toward the 28 held
+       entries of the dispatch contract.
+     - Protocol models (messages), bench ``contract``
+   * - 2
+     - In a K-loop the next STAGE allocated D for a tag whose previous tile
+       was still waiting for results. Either those results were lost and
+       the STAGE hung, or a later read got the partial sum.
+     - high
+     - Newest bit per entry, and lookups match only the newest copy.
+       Sources bind to an index at L, and D is allocated when all sources
+       have matched. A superseded tile takes its remaining beats by index.
+     - Protocol models (pipeline), bench ``kloop``
+   * - 3
+     - With 27 entries held, fills for later operations took every free
+       entry and the operation at the head could not allocate D.
+     - high
+     - A fill never takes the last allocatable entry. The contract counts
+       each STAGE's D from the moment it is sent.
+     - Protocol models (deadlock), bench ``contract``
+   * - 4
+     - Fill and accumulator writes shared one W register per bank. During
+       an FP32 drain a fill row needs up to three cycles, and fill words
+       were lost.
+     - high
+     - The fill beat stays in F0 with a done bit per bank, and W takes the
+       accumulator word first. The bound is three cycles for one tile,
+       more when tiles interleave (*Specification*, section
+       "Arbitration").
+     - bench ``drain``
+   * - 5
+     - Holding off ``fill_ready`` per tag from the pins leaves
+       909 - 400 - 400 - 25 = 84 ps.
+     - high
+     - ``fill_ready`` is a register over a two-entry skid, and the hold-off
+       acts on the registered beat. The fill control pins sit at the west
+       end of the south edge.
+     - Placed timing, bench ``review`` (refill of a tag that is still
+       FRESH)
+   * - 6
+     - One tag named by two sources of a STAGE with ``fill`` set. With one
+       fill the second source waited for ever. With two, the second fill
+       was left over and later reads ran one version behind.
+     - high
+     - Sources of one operation that name the same tag share one match
+       and one fill. The contract asks for one fill per distinct tag.
+     - bench ``review``
+   * - 7
+     - A core reset during a ring read cleared the acknowledge and the read
+       data while the ring side was sampling them. The ring saw zero with
+       good status, or the access was repeated.
+     - high
+     - The core side of the crossing is reset only by the ring reset and
+       answers CORE_RESET while the core is in reset.
+     - bench ``core_reset``, ``ring``
+   * - 8
+     - Registered ready outputs accepted transfers at the edges where the
+       reset acted, up to three operations and three fill beats.
+     - high
+     - Ready and valid outputs are gated by the synchronized reset of
+       their domain.
+     - bench ``core_reset``, ``ring_reset``
+   * - 9
+     - The macros' typical 50 ps hold applies at the fast corner on 1,152
+       inputs, which needed 3 to 5 buffers each (3,500 to 5,800 cells)
+       that the cell count did not include.
+     - medium
+     - The macros are clocked on their own branch about 60 ps ahead, and
+       the pair channels are at least 14 um wide for the remaining
+       buffers.
+     - Fast-corner hold after the clock tree
+   * - 10
+     - The core was sized before the scan swap, which adds about
+       440 um\ :sup:`2`, so placement would start near 50%.
+     - medium
+     - The core is sized for 48% on the netlist after the swap.
+     - Floorplan check script
+   * - 11
+     - The sign-off cell limit is twice the planned size, so the synthesis
+       bar is 144,000 cells rather than 72,000.
+     - medium
+     - None. The limit is a ceiling against a runaway netlist, because
+       synthesis settings alone move the count by half. The planned size
+       is tracked as placed cells.
+     - Sign-off size check on the first synthesis, placed cells in the
+       README
+   * - 12
+     - No grid layer joined M6 to M8, which both run horizontally, so
+       only the few M8 straps that lie over M6 straps reached the cells.
+     - medium
+     - Thin M7 straps join M6 to M8.
+     - Sign-off ``grid`` and ``ir``
+   * - 13
+     - A STAGE's D took the newest bit from a fill already fetched for a
+       later STAGE of the same tag. The fill was freed and the later STAGE
+       waited for it for ever.
+     - high
+     - FILLING and FRESH entries carry no newest bit, and allocating D
+       clears it only on RESIDENT and ACC entries.
+     - Protocol models, bench ``review``
+   * - 14
+     - A BF16 tile read as a source sent rows 2 and 3, which the tile
+       never wrote, with whatever the slot held before.
+     - high
+     - Lanes taken from rows 2 and 3 of a BF16 tile are sent as zero in
+       both read modes.
+     - bench ``bf16``
+   * - 15
+     - A WRITEBACK of a tag with no copy in the table waited for ever and
+       blocked the operation port.
+     - high
+     - It completes at once with no beats and sets
+       ``WRITEBACK_MISSING``.
+     - bench ``review``
+   * - 16
+     - After a core reset, accumulator results and fill beats of work from
+       before the reset were taken as belonging to new entries.
+     - high
+     - No RTL change. The array contract requires the array and the
+       register file's port logic to be reset with the core, or drained
+       before ``rst_n`` rises.
+     - bench ``core_reset``, which resets with results and a fill in
+       flight and models the array's reset
+   * - 17
+     - Bytes that no beat of a fill enabled kept the old contents of
+       whichever entry the fill was given, so the data depended on
+       timing.
+     - high
+     - The first beat of a fill to each row writes all bytes, the
+       disabled ones as zero. A fill must send all four rows, and
+       ``FILL_SHORT`` is set when it does not.
+     - bench ``random``, ``review``
+   * - 18
+     - A transposed read of an FP32 tile moved 16-bit lanes and split the
+       two halves of each value.
+     - high
+     - FP32 tiles are transposed as 32-bit values.
+     - bench ``review``, ``random``

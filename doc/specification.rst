@@ -1,0 +1,888 @@
+Specification
+=============
+
+Limburgite-OSB is the operand staging buffer of one tensor-core
+sub-partition. It holds A and B fragments and accumulator tiles between the
+register file and the multiplier array, streams 512-bit operand beats to the
+array in row or transposed order, and returns finished tiles to the register
+file. The GPU carries 528 copies. Each square micron of the block counts 528
+times, and area is the figure we trade against everything else.
+
+We build it as one flat ASAP7 hard macro, ``osb``, closed at 1.1 GHz at the
+slow corner (SS, 0.63 V, 100 C). It contains eight ``fakeregfile_128x64``
+two-port macros and about 48,000 placed cells. The design is one level.
+A partition boundary would cost port budgets without saving a run, and flat
+timing across a hierarchy does not apply.
+
+The ports, the register map, the data layout and the outcomes seen at the
+ports are given in the document *Interface*. This document says how the
+block produces them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Module
+     - Work
+   * - Decode and residency
+     - ``osb_residency``
+     - Takes decoded operations, compares their sources with the 32-entry
+       residency table, applies reuse hints and allocates entries
+   * - Fill path
+     - ``osb_fill``
+     - Takes 512-bit register-file beats, rotates each row to its banks and
+       writes it with byte masks
+   * - Staging buffer
+     - ``osb_bank``, one per bank
+     - One ``fakeregfile_128x64`` behind ``osb_sram_1r1w``, with the bank's
+       Q register (read data) and W register (write address, data and mask)
+   * - Swizzle crossbar
+     - ``osb_crossbar``
+     - Selects each of the 32 output lanes from the 4 x ``NUM_BANKS``
+       source lanes
+   * - Accumulator readback
+     - ``osb_accum``
+     - Writes eight FP32 results per cycle as FP32 or BF16, and holds the
+       four-entry writeback queue
+   * - Bank arbiter
+     - ``osb_bank_arbiter``
+     - Grants each bank's read port and write register each cycle
+
+Support blocks complete the design:
+
+- ``osb_ring_node``, the register ring node, with ``osb_regs`` holding
+  ``STATUS``, ``CONTROL`` and the counters
+- ``osb_bf16_round``, the FP32-to-BF16 converter, eight of them in the
+  accumulator path
+- the library wrappers ``osb_sram_1r1w``, ``osb_clock_gate``, ``osb_sync``
+  (two-stage synchronizer) and ``osb_reset_sync``
+
+Every SRAM, clock gate and synchronizer is reached through its wrapper.
+BF16 and FP8 operands pass through the block unchanged. The only arithmetic
+is the FP32-to-BF16 conversion of results, whose rounding is given in
+*Interface*, section "Accumulator port".
+
+Storage and address map
+-----------------------
+
+``NUM_BANKS`` sets the bank count. It is 8, and the RTL accepts 8 to 10.
+The array port must carry 512 bits per cycle, which fewer than eight banks
+can't deliver (six give three fragments every four cycles), and we
+therefore don't offer 6 or 7. Read width is 64 x ``NUM_BANKS`` bits, and
+the crossbar has 4 x ``NUM_BANKS`` source lanes.
+
+The buffer holds 128 rows of 512 bits. A row is eight 64-bit words, and a
+word is four 16-bit lanes. Word ``w`` of row ``R`` is stored at address
+``R`` of bank ``(w + 2R) mod NUM_BANKS``. Table entry ``i`` owns slot ``i``,
+which is rows ``4i`` to ``4i+3``, so a fragment or a tile takes one slot
+(2 Kb). With eight banks the bank of a word depends only on the row within
+the slot:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row of slot
+     - w0
+     - w1
+     - w2
+     - w3
+     - w4
+     - w5
+     - w6
+     - w7
+   * - 0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
+     - 1
+   * - 2
+     - 4
+     - 5
+     - 6
+     - 7
+     - 0
+     - 1
+     - 2
+     - 3
+   * - 3
+     - 6
+     - 7
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+
+Both read modes touch each bank once per beat:
+
+- A normal read sends one row per beat, rows 0 to 3. The eight words of a
+  row sit in eight banks, all at address ``R``.
+- A transposed read sends beat ``j`` from words ``2j`` and ``2j+1`` of all
+  four rows. These are the eight entries in columns ``w2j`` and ``w2j+1``
+  of the table above, again eight banks. The crossbar then orders the lanes as
+  *Interface*, section "Array port", requires.
+
+A transposed FP32 tile reads the same words as a 16-bit transpose and
+differs only in the crossbar selects, which move 32-bit values (lane pairs
+``2v`` and ``2v+1``) instead of single lanes. FP8 values travel as pairs
+inside a 16-bit lane and move with it.
+
+A BF16 tile fills rows 0 and 1 of its slot, and rows 2 and 3 keep whatever
+they held. Every read of rows 2 or 3 of a BF16 tile therefore loads zero
+into the Q register of the bank that makes it, in both read modes. In a
+normal read this zeroes beats 2 and 3, and in a transposed read it zeroes
+output lanes ``4c+2`` and ``4c+3`` of each beat. A source with no copy (see
+*Interface*, section "Missing sources") zeroes all four beats the same way.
+
+With 9 or 10 banks the same rule holds. A normal read of row ``R`` uses the
+eight consecutive banks from ``2R mod NUM_BANKS``. A transposed beat ``j``
+of slot ``i`` uses the eight consecutive banks from
+``(2j + 8i) mod NUM_BANKS``. Both stay conflict-free for any count of 8 or
+more, and the bank set now depends on the slot. One or two words at each
+address are left unused, and capacity stays at 128 rows and 32 entries.
+Note that under this map the extra banks add macro area and crossbar
+sources but no capacity or bandwidth. The trial synthesis has no reason to
+leave 8 unless the map changes.
+
+Pipeline
+--------
+
+The core clock period is 909 ps, and each stage below is one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Stage
+     - Edge
+     - Work
+   * - D
+     - E0
+     - The decoded operation is taken into a two-entry skid, which lets
+       ``dop_ready`` be a register
+   * - L
+     - E1
+     - All source tags and D are compared against the 32 entries, entry
+       states are checked, and the hit vectors are registered. An operation
+       whose sources have all matched leaves L at this edge and gets its D
+       entry
+   * - I
+     - E2
+     - Beat sequencing, read-port grant and the per-bank read addresses,
+       which the macros sample at this edge
+   * - Q
+     - E3
+     - SRAM read data registered beside each bank
+   * - X
+     - E4
+     - Crossbar output registered. These flops drive ``op_data``
+
+The array samples the first beat at E5. Latency is counted from the edge at
+which ``dop_valid`` and ``dop_ready`` are both high (E0) to the edge at
+which the array samples the first beat of source A, which gives 5 cycles
+without bank conflicts against the specification's limit of 6. Because both
+read modes are conflict-free by construction, a stream of resident
+fragments reads each bank once per cycle and the array port carries 512
+bits per cycle.
+
+The spare cycle may be spent once, on registering the per-bank read
+addresses beside the macros if the I stage does not close. No stage may be
+added between the Q registers and the X registers, which leaves the
+crossbar exactly one cycle (see `Timing budgets`_).
+
+L holds one operation. An operation that waits for a source stays there and
+the operation behind it stays in the skid. The next operation's compare is
+made in the cycle after the one ahead has left L, to make its lookup see
+the D entry and the consumed fills of that operation. The cycle this
+costs at L is hidden behind the 8 or 12 beats of a STAGE.
+
+Writes take two stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Stage
+     - Registers
+     - Work
+   * - F0
+     - Head of the two-entry fill skid, south edge
+     - The beat is rotated to its banks and stays until all banks it
+       writes have taken their words. A done bit per bank records the words
+       taken. ``fill_ready`` is registered and falls while the skid is full
+   * - A0
+     - Accumulator capture, north edge
+     - The beat's entry is checked for state ACC, and the results are
+       converted to BF16 when the tile asks for it
+   * - W
+     - One write register per bank, in the pair channels
+     - Loaded from A0 or F0, and written into the macro at the next edge
+
+An FP32 accumulator beat ``b`` for entry ``e`` writes words
+``4(b mod 2)`` to ``4(b mod 2)+3`` of row ``4e + b/2``, which is four
+banks. A BF16 beat writes words ``2(b mod 4)`` and ``2(b mod 4)+1`` of row
+``4e + b/4``, which is two banks. Accumulator writes are full words.
+
+The first beat of a fill to each row writes all 64 bytes of the row, with
+every byte it does not enable written as zero, and later beats to that row
+write only their enabled bytes. A register of rows seen per fill raises
+``FILL_SHORT`` on a fill that ends without all four rows. The contents of a
+fragment therefore depend only on its own beats, not on which entry it was
+given.
+
+Residency protocol
+------------------
+
+The residency table is the block's protocol state. Each entry holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Field
+     - Content
+   * - ``tag``
+     - 12 bits, warp and register number
+   * - ``state``
+     - FREE, FILLING, FRESH, RESIDENT, ACC or STALE
+   * - ``newest``
+     - Set on the copy that lookups without ``fill`` find. Only RESIDENT
+       and ACC entries carry it
+   * - ``hold``
+     - The entry may not be replaced
+   * - ``readers``
+     - Reads bound to the entry whose last address is not yet issued
+   * - ``format``
+     - Fragment, FP32 tile or BF16 tile
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - FREE
+     - Unused
+     - A fill takes it (FILLING) or a D takes it (ACC)
+   * - FILLING
+     - Fill beats are being written
+     - The last write of the fill is performed (FRESH)
+   * - FRESH
+     - Filled, not yet read
+     - A source with ``fill`` set binds to it (RESIDENT)
+   * - RESIDENT
+     - A readable fragment or finished tile
+     - It loses ``newest`` (STALE), or is replaced by a fill or a D
+   * - ACC
+     - Waiting for the results of a STAGE
+     - The write of beat 7 is performed (RESIDENT), or it loses ``newest``
+       (STALE, still taking its beats)
+   * - STALE
+     - Superseded, its readers draining
+     - ``readers`` reaches zero and no beats are due (FREE)
+
+Lookups
+~~~~~~~
+
+Every source of an operation is compared at L:
+
+- A source with ``fill`` set matches only the FRESH entry of its tag. It
+  waits while that entry is FILLING or while no entry exists. There is at
+  most one FILLING or FRESH entry per tag, because a fill of a tag that
+  already has one waits in the skid.
+- A source with ``fill`` clear matches the entry of its tag with ``newest``
+  set. A RESIDENT match is read at once. An ACC match makes the operation
+  wait at L until the tile turns RESIDENT. With no match the source streams
+  four beats of zeros and sets ``MISSING_SOURCE``.
+- Sources of one operation that name the same tag share one match. With
+  ``fill`` set on any of them they share one fill.
+- A WRITEBACK looks up its tag like a source with ``fill`` clear and waits
+  at L on an ACC match. With no match, or only a FILLING or FRESH entry of
+  the tag, it completes at once.
+
+A source binds to an entry index at the edge where its hit is registered,
+and the entry's reader count is raised at that same edge. The count stays
+raised while the operation waits at L for its other sources, and falls when
+the read address of the last beat is issued at I. A WRITEBACK is counted as
+a reader in the same way.
+
+Consuming a fill and allocating D
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a source binds to a FRESH entry, the entry turns RESIDENT and takes
+``newest``. The older RESIDENT or ACC entry of the tag, if any, loses it.
+
+When a STAGE leaves L, its D is given an entry in state ACC, with ``newest``
+and ``hold`` set and the tile's format. ``newest`` is cleared on RESIDENT
+and ACC entries of tag D only. A FILLING or FRESH entry of the same tag
+carries no ``newest`` and is left alone, because it belongs to a later
+STAGE that has not yet reached L. A source of the same STAGE that names tag
+D has already bound to the older copy, which is how a K-loop step reads
+its previous partial sum.
+
+An entry that loses ``newest`` also loses its hold and turns STALE. It is
+freed once it has no readers. A superseded tile keeps taking its
+accumulator beats by index, because the array still addresses it, and is
+freed only after beat 7. Operations that bound to an older copy
+read it to the end. Later lookups see only the newest copy, because they
+pass L in program order.
+
+Holds
+~~~~~
+
+The hold bit is written when an operation leaves L, in program order:
+
+- A read sets it when any source reading the entry has ``reuse`` set, and
+  clears it otherwise.
+- A D entry is held from allocation.
+- A WRITEBACK leaves it set only when its ``reuse`` is set.
+- RELEASE clears it on the newest copy of its tag, and RELEASE_ALL on all
+  entries.
+
+The reader count covers the time between the write of the bit and the end
+of the read. The block therefore behaves as if the hold began after the
+read, as *Interface*, section "Residency rules at the ports", states it.
+
+Allocation and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry is allocatable when it is FREE, or RESIDENT with no hold and no
+readers. A fill takes its entry when its first beat is at F0, and a D when
+its STAGE leaves L. A fill is given the lowest-numbered FREE entry, or else
+the first replaceable entry at or after the victim pointer, which then
+moves to the entry after the one taken. A D takes its entry from the other
+end of that order (the highest-numbered FREE entry, or else the last
+replaceable entry before the victim pointer). A fill and a D given entries
+at one edge therefore never get the same one.
+
+- A fill never takes the last allocatable entry, which is kept for the D of
+  the operation in L.
+- A fill of a tag that already has a FILLING or FRESH entry waits in the
+  skid until that entry is consumed. The check is made on the registered
+  beat at F0, not from the pins to ``fill_ready``.
+- When a fill takes an entry at the edge where a source binds to it, the
+  binding is dropped and the operation is looked up again in the next
+  cycle. Under the dispatch contract this does not happen, because a source
+  with ``fill`` clear names a held copy.
+- Nothing overwrites or frees an entry with readers. An entry turns FRESH or
+  RESIDENT only after its last write has been performed. A read and a write
+  of one address therefore don't meet in one cycle.
+
+Which entry is given is not visible at the ports, because a fill writes all
+bytes of each row it sends and must send all four rows.
+
+Errors
+~~~~~~
+
+Where the block can see a breach of its contracts it sets a ``STATUS`` bit
+and goes on. The bits are listed in *Interface*, section "Registers".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Bit
+     - Detected
+     - Action
+   * - ``TABLE_FULL``
+     - A STAGE at L finds all 32 entries held
+     - The STAGE is dropped with no beats
+   * - ``TABLE_FULL``
+     - The first beat of a fill at F0 finds fewer than two entries without
+       a hold
+     - The fill is taken and dropped whole. Only later operations could
+       clear a hold, and they may be waiting for this fill
+   * - ``HOLD_LIMIT``
+     - More than 28 entries held in one cycle
+     - None beyond the bit
+   * - ``MISSING_SOURCE``
+     - A source with ``fill`` clear finds no copy of its tag at L
+     - The source streams four beats of zeros
+   * - ``WRITEBACK_MISSING``
+     - A WRITEBACK finds no copy of its tag at L
+     - The WRITEBACK completes at once with no beats, which keeps the
+       operation port moving
+   * - ``ACC_DROPPED``
+     - An accumulator beat at A0 names an entry that is not waiting for
+       results
+     - The beat is dropped
+   * - ``BAD_OPCODE``
+     - An unknown opcode, or a STAGE with ``in_format`` 3
+     - The operation is dropped
+   * - ``FILL_SHORT``
+     - A fill ends without all four rows
+     - The missing rows hold undefined data
+
+A breach that the block can't see, such as a fill that never comes, waits
+for ever.
+
+Contracts
+~~~~~~~~~
+
+The dispatch and array contracts are stated in *Interface*, sections
+"Dispatch contract" and "Array contract". The 28-entry hold limit is what
+lets the head operation finish. Counting each STAGE's D from the moment it
+is sent, at most 27 entries are held while the head's D is not yet
+allocated. Five entries are then without a hold. One is kept for that D,
+and four take fills, of which the head needs at most three. Any of the five
+that is not free holds a fill for the head, or belongs to an operation
+already past L. The reads of those operations don't wait on anything, and
+their entries become allocatable when the reads end.
+
+The array contract requires the array and the register file's port logic
+to be reset with the core, or drained before ``rst_n`` rises. After a core
+reset the table is empty and entry indices are given out again, so a
+result or fill beat of work from before the reset can't be told from a new
+one. The block needs no logic for this.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The protocol is model-checked ahead of its RTL, with one model of the
+messages and one of the L and I stages cycle by cycle. What the
+models found, what they leave out and what their writer had to decide are
+given in the document *Protocol models*. Each counterexample there is also
+a testbench case.
+
+Arbitration
+-----------
+
+Accumulator writes cannot be stalled, because the array has no ready. Each
+bank's W register takes the accumulator word first and the F0 word
+otherwise. An FP32 beat needs four banks and a BF16 beat two, while a fill
+row needs eight. A fill beat can therefore take several cycles to leave F0:
+
+- While the beats of one FP32 tile arrive back to back, a fill beat leaves
+  F0 within three cycles, because consecutive beats overlap in at most two
+  banks (for example banks 4 to 7, then 2 to 5, then 6, 7, 0 and 1). For a
+  BF16 tile the bound is two cycles.
+- When the array interleaves the beats of ``k`` tiles, the same bank set
+  can repeat ``k`` cycles in a row, and the bound grows to ``2k+1`` cycles
+  for FP32 and ``k+1`` for BF16. The fill is not starved, because each
+  accumulator beat moves its tile on to another bank set.
+
+The bounds are the same at 9 and 10 banks.
+
+``fill_ready`` falls while the skid is full, and the fill port takes a beat
+each cycle while no tile drains and no fill waits for an entry.
+
+Read ports go to the operand stream first. A writeback beat reads one row
+of its tile, which takes all read ports, the Q registers and the
+crossbar for one cycle, and then goes from the X registers into the
+four-entry writeback queue at the south edge. A writeback beat that has
+waited 16 cycles is granted the next cycle, which leaves a one-cycle gap in
+the operand stream. A writeback beat is issued at I only when the queue has
+room for it and for all writeback beats already between I and the queue.
+``wb_ready`` then never stalls the read pipeline.
+
+The outcome of each pair of requests that can meet on one entry, bank or
+port is listed in *Interface*, section "Requests that meet".
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 30 28
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - 909 ps
+     - 10 ns
+     - 25 / 8 ps
+   * - ``ring_clk``
+     - 4.0 ns, asynchronous to ``core_clk``
+     - 10 ns, in phase with ``core_clk``
+     - 120 / 8 ps (25 / 8 ps in shift)
+
+The modes are ``func`` and ``shift``.
+
+Each reset asserts asynchronously at its port, passes through
+``osb_reset_sync`` and acts synchronously on the flops of its domain,
+because the ASAP7 scan flops have no reset pin. The synchronized reset is
+asserted at once and released two edges of its own clock after the port
+rises. A domain is in reset in every cycle in which its synchronized reset
+is asserted. While ``scan_en`` is high both synchronized resets are held
+off, to avoid clearing a chain during shift. Valid bits and state registers
+are reset. Data registers are not, and their contents are not used until a
+valid bit is set.
+
+``dop_ready``, ``fill_ready``, ``op_valid`` and ``wb_valid`` are gated by
+the synchronized core reset, and ``ring_out_valid`` by the synchronized
+ring reset. No handshake completes at an edge at which the logic behind the
+port resets.
+
+A core reset alone frees all entries, drops all operations and all fill,
+accumulator and writeback beats in flight, and clears ``STATUS``,
+``CONTROL`` and the counters. The macros keep their contents, which are
+unreachable once the table is empty. The ring keeps running and answers
+each request with CORE_RESET until the core leaves reset.
+
+A ring reset alone drops the ring node's request in progress and any
+response waiting, and leaves the core running with its registers unchanged.
+
+The ring node crosses to the core with a four-phase request and
+acknowledge, each through ``osb_sync``. Address and write data are held
+steady from before the request rises until the acknowledge is seen, and
+read data likewise on the way back. The buses need no synchronizer. The
+core side of the crossing runs on ``core_clk`` but is reset only by the
+ring reset, synchronized to ``core_clk``. During a core reset it still
+completes each handshake and answers CORE_RESET without an access. The
+ring side does not see an acknowledge cut short or its read data cleared
+under it. A request that arrives while one is in progress is answered BUSY
+at once. The crossing keeps a timing bound instead of a clock group. Its
+held buses get a data-path maximum delay of one core period, shorter than
+the two core edges the request needs to pass the synchronizer. The reset
+inputs are bounded by one core period in the same way.
+
+Scan and clock gating
+---------------------
+
+Eight chains, ``scan_in[k]`` to ``scan_out[k]``, are balanced within 10% of
+each other. The flow swaps every flop to its scan twin after the
+floorplan and stitches the chains by location after the first global
+placement. Ring flops share chains with core flops behind a ``DLLx1``
+lockup latch. No chain ends on the first stage of a synchronizer, whose
+captured value is unknown. Chains stitched by location have short hops that
+are hold-critical at the fast corner in shift mode, and the flow fixes them
+after the clock tree.
+
+Register groups are clocked through ``osb_clock_gate`` (ICG, test enable on
+``scan_en``):
+
+- each bank's Q register and its W register
+- the X registers
+- the F0 and A0 registers
+- each writeback queue entry
+- each residency entry
+- the status and control registers
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than high, sized for 48% utilization
+(cells and macros over the core) on the netlist after the scan swap. The
+swap adds 0.073 um\ :sup:`2` per flop (``SDFHx1`` against ``DFFHQNx1``),
+about 440 um\ :sup:`2` over roughly 6,000 flops. The core is sized after
+the swap to avoid starting placement near 50%. The outline is fixed at RTL
+freeze, from the cell area of the frozen netlist, and the table below gives
+the sizes from the current estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Cells after the scan swap (estimate)
+     - 6,540 um\ :sup:`2`
+   * - Macros, 8 x 8.36 x 33.6 um
+     - 2,247 um\ :sup:`2`
+   * - Core needed, (6,540 + 2,247) / 0.48
+     - 18,307 um\ :sup:`2`
+   * - 3:2 core of that area
+     - 165.7 x 110.5 um
+   * - Core on the placement grid, 3,080 sites by 408 rows
+     - 166.32 x 110.16 um, 18,322 um\ :sup:`2`
+   * - Utilization at the start
+     - 8,787 / 18,322 = 48.0%
+   * - Die, core plus 1.08 um (four rows) on each side
+     - 168.48 x 112.32 um, exactly 3:2
+
+The units are placed along the data flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Region
+     - Contents
+   * - North edge
+     - ``op_`` and ``acc_`` pins, the X registers, and the A0 registers with
+       the BF16 converters
+   * - South edge
+     - ``fill_`` and ``wb_`` pins, the fill skid with F0, the fill rotator
+       and the writeback queue. ``fill_valid``, ``fill_tag``, ``fill_last``
+       and ``fill_ready`` sit at the west end, nearest the residency table
+   * - West edge
+     - ``dop_``, ring, clock, reset and scan pins, with the residency table,
+       decode and the ring node behind them
+   * - Middle
+     - Two bank rows, banks 0 to 3 in the upper row and 4 to 7 in the lower
+       row, west to east. The crossbar fills the horizontal channel between
+       the rows
+   * - East edge
+     - No signal pins
+
+The macros keep their signal pins on one vertical side (M4), the west side
+in R0. In each pair the west bank is placed MY and the east bank R0, which
+turns both pin sides to the pair channel between them. No other
+orientation is used.
+
+A pair channel holds the Q and W registers of its two banks (288 flops,
+105 um\ :sup:`2` as scan flops) and the hold buffers of the 288 macro
+inputs it serves (up to five ``HB1xp67`` each, 84 um\ :sup:`2`). At 48%
+along the 33.6 um macro side this needs 11.7 um. We give each channel at
+least 14 um of rows, plus a keep-out beside each macro, to leave room for
+the wires that turn into the macro pins.
+
+Two macro rows take 67.2 um of the 110.16 um core height, leaving 43.0 um
+for the north band, the crossbar channel and the south band. Two pairs with
+14 um channels take 61.4 um of each row before keep-outs. The rest of the
+width goes to the west block and the spacing between pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 14 26
+
+   * - Edge
+     - Pins
+     - Count
+     - Layers
+   * - North
+     - ``op_`` 525, ``acc_`` 265
+     - 790
+     - M5, M7
+   * - South
+     - ``fill_`` 593, ``wb_`` 529
+     - 1,122
+     - M5, M7
+   * - West
+     - ``dop_`` 66, ring 112, clocks, resets and ``scan_en`` 5, scan
+       chains 16
+     - 199
+     - M4, M6
+   * - East
+     - none
+     - 0
+     -
+
+The south edge sets the pin layers. Its 1,122 pins split over M5 and M7 put
+561 pins on each layer along 168.48 um, one every 0.30 um, which is about
+every sixth M5 track and every fifth M7 track. The north edge has one pin
+every 0.43 um per layer. M7 pins are placed clear of the M7 power straps.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Layer
+     - Direction
+     - Use
+   * - M1
+     - along rows
+     - Standard-cell rails
+   * - M4
+     - horizontal
+     - The macros' own supply pins
+   * - M5
+     - vertical
+     - Straps over the cells, and straps over each macro joining its M4
+       supply pins
+   * - M6
+     - horizontal
+     - Straps over the cells
+   * - M7
+     - vertical
+     - Thin straps, about 5% of the layer, joining M6 to M8
+   * - M8
+     - horizontal
+     - Straps
+   * - M9
+     - vertical
+     - Straps, which are also the block's supply pins
+
+M6 and M8 both run horizontally, so without a vertical layer between them
+they meet only where an M8 strap happens to lie over an M6 strap. The M7
+straps give each M8 strap a path down to M6. M7 is also a signal layer and
+carries the north and south pins, and we keep its straps thin and sparse
+to leave it for them.
+
+The static drop must stay within 3% of the supply on VDD and on VSS each,
+at the workload's power with 3.5 mW added for each macro (28 mW for the
+eight). The block is one level, and the whole 3% is its own. The drop in the
+partition's grid above the block's M9 pins is the partition owner's.
+
+Timing budgets
+--------------
+
+Sign-off times the flat layout with propagated clocks, 5% OCV derates on
+cells and nets, and 10% on instances that have only a typical view, which
+includes the macros. The macros' Liberty is typical only, and any figure
+below that uses the macro's 218 ps clock-to-output or its 50 ps setup and
+hold is an estimate.
+
+Port budgets count from the mean clock arrival at the port registers. The
+insertion delay of the tree does not count against them, but the port
+registers must sit near that mean arrival. What is left inside the block
+for clock-to-q or setup, the port buffer and the wire is the period less
+the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Ports
+     - Edge
+     - Dir
+     - Outside delay
+     - Inside budget
+   * - ``op_``
+     - North
+     - out
+     - 320 ps
+     - 909 - 320 - 25 = 564 ps
+   * - ``acc_``
+     - North
+     - in
+     - 360 ps
+     - 909 - 360 - 25 = 524 ps
+   * - ``fill_`` (``fill_ready`` out)
+     - South
+     - in, out
+     - 400 ps
+     - 909 - 400 - 25 = 484 ps
+   * - ``wb_`` (``wb_ready`` in)
+     - South
+     - out, in
+     - 450 ps
+     - 909 - 450 - 25 = 434 ps
+   * - ``dop_``
+     - West
+     - in, out
+     - 450 ps
+     - 909 - 450 - 25 = 434 ps
+   * - ``ring_in_``, ``ring_id``, ``ring_out_``
+     - West
+     - in, out
+     - 1.6 ns on ``ring_clk``
+     - 4,000 - 1,600 - 120 = 2,280 ps
+
+Every port is driven by ``BUFx2_ASAP7_75t_L`` and loaded with 5 fF. A
+combinational path from an input pin to an output pin would have
+909 - 400 - 400 - 25 = 84 ps on the fill port. Each output therefore comes
+from a flop and each input goes into one.
+
+The macros are clocked on their own branch, about 60 ps ahead of the flops
+that drive and receive them. The internal stages then have these budgets
+at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Stage
+     - Path
+     - Budget
+   * - I
+     - L registers to the macro read address
+     - 909 - 25 - 50 (macro setup) - 60 (early macro clock) = 774 ps
+   * - Q
+     - Macro read data to the Q registers
+     - 909 - 25 + 60 - 218 = 726 ps, or 704 ps with the macro's
+       clock-to-output derated by 10% to 240 ps
+   * - X
+     - Q registers through the crossbar to the X registers
+     - 909 - 25 = 884 ps
+   * - W
+     - W registers to the macro write pins
+     - 774 ps, as for I
+   * - A0, F0
+     - North and south edge registers to the W registers
+     - 884 ps
+
+The I stage carries the tag compare's results through beat sequencing,
+grant and address selection, and is the stage that may take the spare
+cycle. The Q stage has slack because its registers sit beside the macro.
+The X stage is the known risk. It selects each output lane from 32 sources
+spread over both bank rows and carries the result to the north edge, and a
+writeback beat carries the X output on across the full core height to the
+queue at the south edge.
+
+The macros' 50 ps hold applies at the fast corner too, on 1,152 inputs
+(eight macros of 144). A flop launching into a macro at the same edge must
+arrive no earlier than 50 + 8 = 58 ps after the macro's clock. With the
+macro clock 60 ps early, clock-to-q alone covers this at the slow corner.
+The advance is built from buffer delay and shrinks at the fast corner, and
+the hold buffers in the pair channels make up what it no longer covers.
+The count comes from the fast-corner hold run after the clock tree. The
+early clock costs the I and W stages the 60 ps and gives it to Q, which
+the budgets above include.
+
+Figures
+-------
+
+No run has been made yet. Each row names the run that will give its
+figure, and the table is completed from those runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Figure
+     - Target or plan
+     - Measured
+   * - Placed cells
+     - about 48,000
+     - to be measured (placement)
+   * - Cell area after the scan swap, flops
+     - 6,540 um\ :sup:`2`, about 6,000
+     - to be measured (first synthesis, then the frozen netlist)
+   * - Utilization
+     - 48%
+     - to be measured (floorplan check script on the placed design)
+   * - Operand latency
+     - 5 cycles, at most 6
+     - to be measured (testbench workload run, ``operand_latency_cycles``)
+   * - Array port throughput
+     - 512 bits per cycle
+     - to be measured (testbench workload run, ``array_bits_per_cycle``)
+   * - Setup slack at SS, hold slack at FF
+     - not negative
+     - to be measured (sign-off timing on the routed design)
+   * - Hold buffers at the macro inputs
+     - at most 5 per input
+     - to be measured (fast-corner hold after the clock tree)
+   * - Macro clock advance at SS and FF
+     - about 60 ps at SS
+     - to be measured (clock tree report)
+   * - SLVT share
+     - at most 28% of cells
+     - to be measured (own script on the routed design)
+   * - Scan chain lengths
+     - within 10%
+     - to be measured (scan stitching, then the shift simulation)
+   * - Power
+     - 28 mW of macros plus logic
+     - to be measured (sign-off power on the workload)
+   * - Static IR drop, VDD and VSS
+     - at most 3%
+     - to be measured (sign-off ir)
