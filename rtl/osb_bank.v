@@ -24,9 +24,12 @@ module osb_bank (
         read_zero <= rd_zero;
     end
 
+    // A zero beat loads Q without reading the macro, so it never meets a write to the same word.
+    wire q_load = read_pending | read_zero;
+
     osb_clock_gate u_q_gate (
         .clk     (clk),
-        .en      (read_pending),
+        .en      (q_load),
         .test_en (scan_en),
         .gclk    (q_clk)
     );
