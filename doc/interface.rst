@@ -228,9 +228,12 @@ for BF16, each row as stored (the order of a read without ``transpose``).
 ``wb_tag`` is the tile's tag, ``wb_beat`` the row and ``wb_last`` marks the
 last row. Beats of one writeback are consecutive on the port, and writebacks
 leave in the order of their operations. ``wb_valid`` stays high with the beat
-unchanged until ``wb_ready`` takes it. ``wb_ready`` never stalls the operand
-stream. A writeback that finds no tile completes with no beats (see
-`Missing sources`_).
+unchanged until ``wb_ready`` takes it. One WRITEBACK is sent at a time. Its
+beats leave the banks only when the four-entry writeback queue has room for
+them, so ``wb_ready`` never stalls the operand stream while one WRITEBACK is
+outstanding. A second WRITEBACK waits at the table lookup, and the operations
+behind it with it, until the first has left the banks. A writeback that
+finds no tile completes with no beats (see `Missing sources`_).
 
 Fill port
 ---------
@@ -395,9 +398,14 @@ same tag.
 A copy is held, and cannot be replaced, in these cases:
 
 - a source read it with ``reuse`` set (the hold begins after the read);
-- it is a STAGE's D, from the moment the STAGE is taken until a WRITEBACK
-  without ``reuse``, a read of it without ``reuse``, or a RELEASE of its tag;
-- RELEASE_ALL clears every hold.
+- it is a STAGE's D, from the moment the STAGE is taken;
+- a WRITEBACK with ``reuse`` set sent it.
+
+Every read of a copy sets or clears its hold. A STAGE whose sources share one
+copy holds it when any of them has ``reuse`` set, and otherwise clears the
+hold, whatever set it. A WRITEBACK without ``reuse`` clears it too. RELEASE
+clears the hold of the newest copy of its tag, and RELEASE_ALL clears every
+hold. A copy that stops being the newest of its tag loses its hold.
 
 A copy that is not held may be replaced by a later fill or D at any time after
 its last read, so a source with ``fill`` clear must name a held copy. Which
@@ -405,8 +413,8 @@ entry a fill or D is given, and which unheld copy is replaced, depends on
 internal timing; it is never seen in the data.
 
 WRITEBACK names a tag. It waits until the newest copy's results are all in,
-sends its rows, and keeps the hold only when ``reuse`` is set. RELEASE clears
-the hold of the newest copy of its tag, and does nothing when there is none.
+and sends its rows: four for an FP32 tile or a consumed fragment, two for a
+BF16 tile. RELEASE does nothing when its tag has no copy.
 
 Dispatch contract
 -----------------
@@ -437,7 +445,8 @@ Missing sources
 ---------------
 
 - A source with ``fill`` clear whose tag has no copy streams four beats of
-  zeros and sets ``MISSING_SOURCE``.
+  zeros, with the STAGE's ``in_format`` on ``op_format``, and sets
+  ``MISSING_SOURCE``.
 - A WRITEBACK whose tag has no copy, or only a fill not yet consumed,
   completes at once with no beats and sets ``WRITEBACK_MISSING``.
 - A STAGE that finds all 32 entries held is dropped with no beats and sets
