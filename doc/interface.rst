@@ -420,7 +420,9 @@ Dispatch contract
 -----------------
 
 The sender of decoded operations and the register file keep to these rules.
-The block reports what it can see of a breach, and never hangs on it.
+The block reports what it can see of a breach. It never hangs on a breach
+that it reports, except after ``HOLD_LIMIT``, when the head operation may
+find no entry for its fills or its D and wait until a core reset.
 
 - Fills arrive in the order of the operations that consume them, one fill
   for each distinct tag with ``fill`` set in an operation.

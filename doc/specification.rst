@@ -371,19 +371,31 @@ readers. A fill takes its entry when its first beat is at F0, and a D when
 its STAGE leaves L. A fill is given the lowest-numbered FREE entry, or else
 the first replaceable entry at or after the victim pointer, which then
 moves to the entry after the one taken. A D takes its entry from the other
-end of that order (the highest-numbered FREE entry, or else the last
-replaceable entry before the victim pointer). A fill and a D given entries
-at one edge therefore never get the same one.
+end of that order: the highest-numbered FREE entry while two or more are
+free, or else the last replaceable entry before the victim pointer. With
+exactly one FREE entry and a fill's first beat at F0, D leaves that entry to
+the fill and takes the first replaceable entry, if there is one. A fill and
+a D given entries at one edge therefore never get the same one, which the
+pipeline model checks (see *Protocol models*).
+
+An allocation wins over every other update of its entry at the same edge.
+When a consumed fill or a D takes the ``newest`` bit from an older copy at
+the edge at which that copy's entry is allocated again, the entry takes the
+new copy and the loss of ``newest`` does not apply to it.
 
 - A fill never takes the last allocatable entry, which is kept for the D of
   the operation in L.
 - A fill of a tag that already has a FILLING or FRESH entry waits in the
   skid until that entry is consumed. The check is made on the registered
   beat at F0, not from the pins to ``fill_ready``.
-- When a fill takes an entry at the edge where a source binds to it, the
-  binding is dropped and the operation is looked up again in the next
-  cycle. Under the dispatch contract this does not happen, because a source
-  with ``fill`` clear names a held copy.
+- When a fill takes an entry at the edge where the operation in L
+  registers a hit on it, the hit is dropped and the operation is looked up
+  again in the next cycle. This covers every kind of operation. For sources
+  it does not happen under the dispatch contract, because a source with
+  ``fill`` clear names a held copy, but a WRITEBACK may name an unheld tile
+  that a fill is replacing at that edge. The WRITEBACK then finds the tile
+  gone and completes with ``WRITEBACK_MISSING``, and never sends the fill's
+  data under the tile's tag.
 - Nothing overwrites or frees an entry with readers. An entry turns FRESH or
   RESIDENT only after its last write has been performed. A read and a write
   of one address therefore don't meet in one cycle.
@@ -395,7 +407,9 @@ Errors
 ~~~~~~
 
 Where the block can see a breach of its contracts it sets a ``STATUS`` bit
-and goes on. The bits are listed in *Interface*, section "Registers".
+and goes on. After ``HOLD_LIMIT`` the block no longer promises progress,
+since the fills and D that the head needs may find no entry. A core reset
+recovers it. The bits are listed in *Interface*, section "Registers".
 
 .. list-table::
    :header-rows: 1
@@ -442,11 +456,11 @@ Contracts
 The dispatch and array contracts are stated in *Interface*, sections
 "Dispatch contract" and "Array contract". The 28-entry hold limit is what
 lets the head operation finish. Counting each STAGE's D from the moment it
-is sent, at most 27 entries are held while the head's D is not yet
-allocated. Five entries are then without a hold. One is kept for that D,
-and four take fills, of which the head needs at most three. Any of the five
-that is not free holds a fill for the head, or belongs to an operation
-already past L. The reads of those operations don't wait on anything, and
+is sent, at most 28 entries are held while the head's D is not yet
+allocated, and 28 only when the head releases a hold itself. At least four
+entries are then without a hold. One is kept for that D and the others
+take fills, of which the head needs at most three. Any of them that is not
+free holds a fill for the head, or belongs to an operation already past L. The reads of those operations don't wait on anything, and
 their entries become allocatable when the reads end.
 
 The array contract requires the array and the register file's port logic
