@@ -26,6 +26,12 @@ the falling edge. Each run ends by reading ``STATUS``, the counters,
 a run that makes no progress, and the last line of a passing run is
 ``BENCH PASS``.
 
+Two checks hold in every run. A missing source must carry the STAGE's
+``in_format`` on ``op_format``. Once 16 ring cycles have passed since the node
+took a request, every empty slot must carry its response. The four-phase
+crossing through two-stage synchronizers needs about five ring cycles, so
+by then the access is done and the response must take the first empty slot.
+
 Runs
 ----
 
@@ -39,8 +45,11 @@ Runs
      - 600 back-to-back STAGEs of transposed resident fragments. Prints
        ``FIGURE array_bits_per_cycle`` over STAGEs 16 to 584 and ``FIGURE
        operand_latency_cycles`` from eight isolated STAGEs. Writebacks inside
-       the stream must start within 64 cycles. This run gives the activity for
-       power
+       the stream must start within 64 cycles. One WRITEBACK in a full stream
+       is then timed exactly: from the second row on, its rows leave 17 cycles
+       apart (16 cycles of waiting and the grant), with one idle operand cycle
+       between each two. This
+       run gives the activity for power
    * - ``random``
      - 800 mixed operations within the dispatch contract (at most 24 holds),
        with back-pressure on ``dop``, fill and writeback, fills 0 to 4
@@ -51,7 +60,9 @@ Runs
        old tile still owes results, WRITEBACK with ``reuse`` mid-loop
    * - ``drain``
      - Full-rate fill port with no drain, then fills with sparse byte enables
-       during continuous FP32 and BF16 drains
+       during continuous FP32 and BF16 drains, one tile at a time. A fill beat
+       leaves F0 within three cycles and ``fill_ready`` is low only while the
+       skid is full, so an offered beat never waits more than two cycles
    * - ``core_reset``
      - Four core resets at random phases in mid-traffic. The four ready and
        valid outputs are low in every reset cycle, ``dop`` and fill transfers
@@ -61,15 +72,25 @@ Runs
    * - ``ring_reset``
      - Six ring resets while the core runs and ring reads are in flight. No
        response for the dropped request, a request in the first ring cycle
-       after the reset is answered, core registers are unchanged
+       after the reset is answered, core registers are unchanged. Then twelve
+       ring reset pulses of 0.2 to 1.1 ns at moments spread over a write of
+       ``CONTROL``. The write may land or not, but the first read after the
+       reset must find the outcome settled. Then 24 short pulses over a
+       ``STATUS`` write-1-to-clear, with a new error arriving after each
+       pulse begins, which must survive the cut write
    * - ``ring``
      - Reset values, BAD_ADDRESS, read-only registers, PAUSE, BUSY in the
-       request's own slot, ``STATUS`` write-1-to-clear bit by bit, CORE_RESET,
-       core resets under ring reads at eight offsets
+       request's own slot, ``STATUS`` write-1-to-clear bit by bit, a ``STATUS``
+       write meeting a new error (below), responses held back by 19 to 33 full
+       slots, CORE_RESET, core resets under ring reads at eight offsets
    * - ``contract``
      - Every reported breach: missing source, WRITEBACK_MISSING, unknown
        opcodes and ``in_format`` 3, stray accumulator beats, short fill,
-       HOLD_LIMIT, TABLE_FULL for a STAGE and for a fill, then recovery
+       HOLD_LIMIT, TABLE_FULL for a STAGE and for a fill, then recovery. A
+       fill that finds exactly two entries not held is taken. One that finds
+       exactly one is dropped, with that entry low in the table (a fragment
+       read without reuse, entry 1) and high (a tile written back without
+       reuse, entry 30)
    * - ``bf16``
      - Rounding corners through BF16 tiles, read back by WRITEBACK and as
        sources in both modes, and FP32 tiles read transposed
@@ -82,25 +103,78 @@ The review run first writes all 32 entries with data, so that the
 byte-enable and BF16 cases land on old contents whichever entry the block
 picks.
 
+The ports never show the core cycle in which a ring access is made, so the
+``STATUS`` case is checked against a read. The bench sends a read and then a
+write of ``STATUS`` at the same phase of the core clock (the last core edge
+0.45 to 0.7 of a period before the ring edge), so both are made in the same
+core cycle, and meets each with a stray accumulator beat at the same offset,
+0 to 19 core cycles later. An error that the read does not see yet is new to
+the write and must stay, so exactly one of the two shows it at every offset.
+This rests on reads and writes taking the same path through the crossing.
+
 What the bench does not check
 -----------------------------
 
 - Which entry a fill is given. The allocation policy is checked only where
   the ports leave it no choice, and D only lands on a free or replaceable
   entry.
-- A ``STATUS`` write in the same cycle as a new error.
-- ``op_format`` of a missing source, the data field of a CORE_RESET
-  response, and which of BAD_ADDRESS and CORE_RESET wins when both apply.
-- That a ring response takes the first empty slot, rather than any empty
-  one.
+- The data field of a CORE_RESET response, and which of BAD_ADDRESS and
+  CORE_RESET wins when both apply.
+- Which empty slot a response takes in its first 16 ring cycles.
 - Register values in the cycle they change, since they are read at quiet
   points. ``OCCUPANCY`` is exact only in directed steps.
-- The three-cycle bound on a fill beat during a drain, and the 16-cycle
-  writeback grant. Only data and the looser 64-cycle writeback bound are
-  checked.
-- The release timing of the core side of the ring reset.
+- The wait of a WRITEBACK's first row, which depends on when it leaves the
+  table lookup, and the fill bound while the array interleaves tiles.
+- The release timing of the core side of the ring reset. It leaves reset two
+  core edges after ``ring_rst_n`` rises, always before the ring side takes
+  its next request, so it shows at the ports only after a reset pulse shorter
+  than a ring cycle, in whether the write that the pulse cut lands.
+- Macro reads that no output uses. The Q register that such a read loads is
+  loaded again by the next issued read before the X stage takes it, so no
+  port shows the extra read.
 - Scan. ``scan_en`` stays low in every run, and the chains are checked by
   their own shift simulation.
 - Breaches of the dispatch contract that the block can't see, which hang by
   design: fills out of order, a fill that never comes, an ``acc_dest`` that
   names another tile waiting for results.
+
+Four-state check
+----------------
+
+``tests/xcheck/xcheck_tb.sv`` runs ``osb`` in the simulator's four states,
+from a start in which every register, the macros and every input are
+unknown. Both resets are applied together, released, and followed by about
+400 core cycles of light traffic: three fills, two STAGEs with their
+accumulator beats, two WRITEBACKs, an unknown opcode, RELEASE_ALL and five
+ring packets.
+
+From the third ring edge in reset on, these outputs must be known:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outputs
+     - Checked
+   * - ``dop_ready``, ``fill_ready``, ``op_valid``, ``wb_valid``,
+       ``scan_out``
+     - every core cycle
+   * - ``op_operand``, ``op_beat``, ``op_last``, ``op_format``, ``op_dest``
+     - every cycle with ``op_valid`` high
+   * - ``wb_tag``, ``wb_beat``, ``wb_last``
+     - every cycle with ``wb_valid`` high
+   * - ``ring_out_valid``
+     - every ring cycle
+   * - ``ring_out_data[49:32]`` (node, kind, status, address)
+     - every ring cycle with ``ring_out_valid`` high
+
+The data buses ``op_data``, ``wb_data`` and ``ring_out_data[31:0]`` are not
+checked. The fields behind a valid come from data registers that have no
+reset and are loaded with the first beat, so they are judged only with their
+valid. The run also counts 20 operand beats, 6 writeback beats and 4 ring
+responses, so that a block that does nothing can't pass.
+
+``make xcheck`` runs it. ``make xcheck_bad`` removes the reset of the fill
+skid's head valid flop in a copy of the RTL and must see the check fail,
+which it does with ``fill_ready`` unknown a few cycles after the core reset
+ends.

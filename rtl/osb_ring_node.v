@@ -92,7 +92,12 @@ module osb_ring_node (
     );
 
     // CORE SIDE
-    wire access = request_seen & ~core_ack;
+    // A ring reset shorter than a ring cycle releases this side before the ring side has cleared
+    // its request, so the request must be seen low once after reset before it is served again.
+    // The synchronizer reads low while it refills, so that look waits two cycles.
+    reg  [1:0] settle;
+    reg        armed;
+    wire access = armed & request_seen & ~core_ack;
 
     osb_sync u_request_sync (
         .clk (core_clk),
@@ -103,9 +108,13 @@ module osb_ring_node (
 
     always @(posedge core_clk) begin
         if (core_side_rst) begin
+            settle <= 2'b00;
+            armed <= 1'b0;
             core_ack <= 1'b0;
         end else begin
-            core_ack <= request_seen;
+            settle <= {settle[0], 1'b1};
+            armed <= armed | (settle[1] & ~request_seen);
+            core_ack <= armed & request_seen;
         end
     end
 

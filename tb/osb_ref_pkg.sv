@@ -742,7 +742,7 @@ package osb_ref_pkg;
         stage.source_copy[i] = bound[i];
         stage.source_transpose[i] = source[i].transpose;
         if (bound[i] == null)
-          stage.source_format[i] = -1;
+          stage.source_format[i] = in_format;
         else if (bound[i].is_tile)
           stage.source_format[i] = bound[i].tile_bf16 ? FMT_BF16 : FMT_FP32;
         else

@@ -124,6 +124,14 @@ module osb_tb;
   int wb_wait_limit = 0;                // cycles from WRITEBACK to its first beat; 0 leaves it unchecked
   int wb_wait_worst = 0;
   int fill_stalls = 0;                  // cycles with a fill beat offered and not taken
+  int fill_stall_run = 0;
+  int fill_stall_limit = 0;             // consecutive cycles a fill beat may wait at the port; 0 leaves it unchecked
+  logic [11:0] wb_timed_tag = '0;       // WRITEBACK whose beats are timed against the operand stream
+  bit     wb_timed = 0;
+  int     wb_timed_beats = 0;
+  longint wb_timed_last = -1;
+  longint wb_timed_idle = 0;
+  longint op_idle_cycles = 0;
 
   // MEASUREMENTS
   int     probe_serial [int];
@@ -203,6 +211,11 @@ module osb_tb;
   int           stray_acc_beat = 0;
   logic [511:0] wb_pending_data = '0;
   logic [15:0]  wb_pending_control = '0;
+  real          core_rise_time = 0.0;
+  // A stray accumulator beat timed from a ring request sent at a chosen phase of the core clock
+  bit           stray_locked = 0;
+  int           stray_locked_offset = 0;
+  int           stray_locked_edges = 0;
 
   always @(negedge core_clk) begin
     dop_valid <= dop_valid_next;
@@ -222,6 +235,7 @@ module osb_tb;
 
   always @(posedge core_clk) begin
     cycle++;
+    core_rise_time = $realtime;
     dop_took = 0;
     fill_took = 0;
     // A netlist started from a random state has taken its reset only after the first edges.
@@ -244,6 +258,16 @@ module osb_tb;
       end
       core_first_edge = 0;
       core_edge();
+    end
+
+    if (stray_locked) begin
+      stray_locked_edges++;
+      if (stray_locked_edges == stray_locked_offset + 1) begin
+        stray_locked = 0;
+        stray_acc_entry = 31;
+        stray_acc_beat = 0;
+        stray_acc_pending = 1;
+      end
     end
 
     if (core_in_reset && rst_n === 1'b1) begin
@@ -287,11 +311,19 @@ module osb_tb;
     end
     if (fill_valid && fill_ready) begin
       fill_took = 1;
+      fill_stall_run = 0;
       fill_taken();
-    end else if (fill_valid)
+    end else if (fill_valid) begin
       fill_stalls++;
+      fill_stall_run++;
+      if (fill_stall_limit > 0 && fill_stall_run > fill_stall_limit)
+        fail($sformatf("a fill beat waited %0d cycles at the port while one tile drained", fill_stall_run));
+    end else
+      fill_stall_run = 0;
     if (op_valid)
       op_sampled();
+    else
+      op_idle_cycles++;
     wb_sampled();
   endfunction
 
@@ -466,6 +498,17 @@ module osb_tb;
       if (((wb_data ^ want) & care) != 0)
         fail($sformatf("WRITEBACK serial %0d of %s row %0d: %s", wb.serial, wb.tile.name(), row,
                        lane_difference(wb_data, want, care)));
+      if (wb_timed && wb.tile.tag == wb_timed_tag) begin
+        if (wb_timed_last >= 0 && cycle - wb_timed_last != 17)
+          fail($sformatf("WRITEBACK serial %0d row %0d left %0d cycles after the row before, expected 17", wb.serial,
+                         row, cycle - wb_timed_last));
+        if (wb_timed_last >= 0 && op_idle_cycles - wb_timed_idle != 1)
+          fail($sformatf("WRITEBACK serial %0d row %0d: %0d idle operand cycles since the row before, expected 1",
+                         wb.serial, row, op_idle_cycles - wb_timed_idle));
+        wb_timed_last = cycle;
+        wb_timed_idle = op_idle_cycles;
+        wb_timed_beats++;
+      end
       if (row == 0) begin
         if (cycle - wb.accept_cycle > wb_wait_worst)
           wb_wait_worst = int'(cycle - wb.accept_cycle);
@@ -664,6 +707,7 @@ module osb_tb;
     logic [3:0]  address;
     logic [31:0] data;
     bit          force_now;
+    bit          phase_lock;
     int          id;
   } ring_request_t;
 
@@ -677,6 +721,8 @@ module osb_tb;
   int          ring_traffic_percent = 0;
   int          ring_forwards = 0;
   bit          ring_request_first_cycle = 0;
+  longint      ring_taken_cycle = 0;
+  int          ring_dense = 0;                // ring cycles left in which every slot carries a packet
 
   // Packets decided one and two edges ago: kind 0 none or not for this node, 1 a request the node takes, 2 one that must
   // be answered BUSY in its own slot.
@@ -765,8 +811,14 @@ module osb_tb;
       if (out_valid)
         fail($sformatf("the slot of request %013h did not leave empty (out %013h)", sent, out_data));
       ring_taken = 1;
+      ring_taken_cycle = ring_cycle;
       return;
     end
+    // The access and both synchronizers take well under 16 ring cycles, so by then the response is waiting and must
+    // leave in the first empty slot.
+    if (!out_valid && ring_busy && ring_taken && ring_cycle - ring_taken_cycle > 16)
+      fail($sformatf("an empty slot left without the response, %0d ring cycles after the request was taken",
+                     ring_cycle - ring_taken_cycle));
     if (!out_valid)
       return;
     if (out_data[49:40] !== ring_id || out_data[39:38] !== 2'(KIND_RESPONSE))
@@ -802,6 +854,17 @@ module osb_tb;
     may_send = ring_requests.size() > 0 && !ring_in_reset && (!ring_busy || ring_requests[0].force_now);
     if (ring_request_first_cycle)
       may_send = may_send && ring_first_cycle;
+    // A locked request leaves only where the last core edge lies about half a period back, so that its access falls
+    // on the same core cycle each time.
+    if (may_send && ring_requests[0].phase_lock) begin
+      real phase;
+      phase = $realtime - core_rise_time;
+      may_send = phase > 0.45 * period_ns && phase < 0.7 * period_ns;
+      if (may_send) begin
+        stray_locked_edges = 0;
+        stray_locked = 1;
+      end
+    end
     if (may_send) begin
       ring_request_t request;
       request = ring_requests.pop_front();
@@ -822,7 +885,9 @@ module osb_tb;
       end
       return;
     end
-    if (ring_rng.chance(ring_traffic_percent)) begin
+    if (ring_dense > 0)
+      ring_dense--;
+    if (ring_dense > 0 || ring_rng.chance(ring_traffic_percent)) begin
       logic [9:0] node;
       int         kind;
       int         status;
@@ -840,12 +905,14 @@ module osb_tb;
     end
   endfunction
 
-  function automatic int ring_post(bit write, logic [3:0] address, logic [31:0] data, bit force_now = 0);
+  function automatic int ring_post(bit write, logic [3:0] address, logic [31:0] data, bit force_now = 0,
+                                   bit phase_lock = 0);
     ring_request_t request;
     request.write = write;
     request.address = address;
     request.data = data;
     request.force_now = force_now;
+    request.phase_lock = phase_lock;
     request.id = ring_next_id++;
     ring_requests.push_back(request);
     return request.id;
@@ -868,6 +935,15 @@ module osb_tb;
                              output int status, output logic [31:0] read_data);
     int id;
     id = ring_post(write, address, data);
+    ring_wait(id, status, read_data);
+    ring_status_of.delete(id);
+    ring_data_of.delete(id);
+  endtask
+
+  task automatic ring_access_locked(input bit write, input logic [3:0] address, input logic [31:0] data,
+                                    output int status, output logic [31:0] read_data);
+    int id;
+    id = ring_post(write, address, data, 0, 1);
     ring_wait(id, status, read_data);
     ring_status_of.delete(id);
     ring_data_of.delete(id);
@@ -1060,6 +1136,29 @@ module osb_tb;
     $display("longest wait of a WRITEBACK in the stream: %0d cycles", wb_wait_worst);
     wb_wait_limit = 0;
 
+    // One WRITEBACK in a full stream. Each of its beats waits 16 cycles and is granted the next, so the rows leave
+    // 17 cycles apart, with one gap in the operand stream between them.
+    void'(traffic.push_stage(0, 0, 12'h2f0, src(frags[0], 1, 0, 0), src(frags[1], 1, 1, 0), 0, src(0, 0, 0, 0)));
+    wait_quiet();
+    wb_timed_tag = 12'h2f0;
+    wb_timed = 1;
+    for (int k = 0; k < 40; k++) begin
+      logic [11:0] a;
+      logic [11:0] b;
+      logic [11:0] c;
+      a = frags[rng.below(12)];
+      b = frags[rng.below(12)];
+      c = frags[rng.below(12)];
+      void'(traffic.push_stage(rng.below(3), rng.chance(25), tiles[k % 8], src(a, 1, 1, 0), src(b, 1, 0, 0), 1,
+                               src(c, 1, 1, 0)));
+      if (k == 4)
+        void'(traffic.push_op(traffic.writeback_word(12'h2f0, 0)));
+    end
+    wait_quiet();
+    wb_timed = 0;
+    if (wb_timed_beats != 4)
+      fail($sformatf("the timed WRITEBACK sent %0d rows, expected 4", wb_timed_beats));
+
     foreach (tiles[k])
       void'(traffic.push_op(traffic.writeback_word(tiles[k], 0)));
     void'(traffic.push_op(traffic.release_all_word()));
@@ -1162,6 +1261,7 @@ module osb_tb;
       fail($sformatf("the fill port stalled %0d cycles with no tile draining and nothing to wait for", fill_stalls));
     wait_quiet();
     fill_lead = 4;
+    fill_stall_limit = 2;
     for (int k = 0; k < 240; k++) begin
       source_t a;
       source_t b;
@@ -1184,6 +1284,8 @@ module osb_tb;
       if (traffic.ops.size() > 24)
         wait_program(12);
     end
+    wait_quiet();
+    fill_stall_limit = 0;
     for (int k = 0; k < 10; k++)
       void'(traffic.push_op(traffic.writeback_word(12'h480 + 12'(k), 0)));
     void'(traffic.push_op(traffic.release_all_word()));
@@ -1256,6 +1358,7 @@ module osb_tb;
   task automatic test_ring_reset();
     int status;
     logic [31:0] value;
+    int writes_landed;
     model.alloc_exact = 0;
     ring_traffic_percent = 30;
     dop_idle_percent = 10;
@@ -1288,6 +1391,65 @@ module osb_tb;
         fail($sformatf("STATUS reads %08h after a ring reset, which lost WRITEBACK_MISSING", value));
       wait_cycles(60);
     end
+
+    // Ring reset pulses shorter than a ring cycle, at several phases of a write of CONTROL. The write may or may not
+    // land, but the first read after the reset must find it settled.
+    writes_landed = 0;
+    for (int round = 0; round < 12; round++) begin
+      int cut;
+      logic [31:0] first_value;
+      for (int k = 0; k < 6; k++)
+        traffic.random_op();
+      cut = ring_post(1, 4'(REG_CONTROL), 32'd1);
+      wait (ring_busy);
+      #(2.3 + 0.9 * round);
+      ring_rst_n = 1'b0;
+      ring_in_reset = 1;
+      ring_release_edges = 0;
+      #(0.2 + 0.3 * (round % 4));
+      ring_rst_n = 1'b1;
+      wait (!ring_in_reset);
+      if (ring_status_of.exists(cut) && ring_status_of[cut] != RS_OK && ring_status_of[cut] != -1)
+        fail($sformatf("a ring write cut by a short ring reset answered status %0d", ring_status_of[cut]));
+      ring_access(0, 4'(REG_CONTROL), 32'd0, status, first_value);
+      if (status != RS_OK || first_value[31:1] != 0)
+        fail($sformatf("CONTROL read after a short ring reset answered status %0d data %08h", status, first_value));
+      wait_cycles(30);
+      ring_read_expect(REG_CONTROL, first_value, '1, "CONTROL read again after a short ring reset");
+      if (first_value[0]) begin
+        writes_landed++;
+        ring_write_expect(REG_CONTROL, 32'd0, RS_OK, "clearing PAUSE after a short ring reset");
+      end
+    end
+    $display("writes cut by short ring resets: %0d landed, %0d dropped", writes_landed, 12 - writes_landed);
+
+    // A STATUS write cut by a short ring reset may land before the reset, never after it. An
+    // error that arrives once the reset has begun must therefore survive it.
+    for (int round = 0; round < 24; round++) begin
+      int cut;
+      logic [31:0] after;
+      wait_quiet(4);
+      clear_status();
+      cut = ring_post(1, 4'(REG_STATUS), 32'd1 << ST_ACC_DROPPED);
+      wait (ring_busy);
+      #(2.3 + 0.45 * round);
+      ring_rst_n = 1'b0;
+      ring_in_reset = 1;
+      ring_release_edges = 0;
+      stray_acc_entry = 31;
+      stray_acc_beat = 0;
+      stray_acc_pending = 1;
+      #(0.2 + 0.3 * (round % 4));
+      ring_rst_n = 1'b1;
+      wait (!ring_in_reset);
+      wait_cycles(10);
+      ring_access(0, 4'(REG_STATUS), 32'd0, status, after);
+      if (status != RS_OK || !after[ST_ACC_DROPPED])
+        fail($sformatf("round %0d: an error set during a short ring reset was cleared by the cut STATUS write (status %0d, STATUS %08h)",
+                       round, status, after));
+      model.status[ST_ACC_DROPPED] = 1'b1;
+    end
+
     traffic.close();
     wait_quiet();
     check_registers("after ring resets");
@@ -1297,6 +1459,7 @@ module osb_tb;
   task automatic test_ring();
     int status;
     logic [31:0] value;
+    bit last_kept;
     ring_traffic_percent = 40;
     check_registers("after reset");
 
@@ -1355,7 +1518,7 @@ module osb_tb;
     // Errors, then clearing them one at a time
     void'(traffic.push_op(64'h0000_0000_0000_0000));
     void'(traffic.push_op(traffic.writeback_word(12'h9a9, 1)));
-    void'(traffic.push_stage(0, 0, 12'h9b0, src(12'h9b1, 0, 0, 0), src(12'h9b2, 0, 1, 1), 0, src(0, 0, 0, 0)));
+    void'(traffic.push_stage(1, 0, 12'h9b0, src(12'h9b1, 0, 0, 0), src(12'h9b2, 0, 1, 1), 0, src(0, 0, 0, 0)));
     void'(traffic.push_op(traffic.writeback_word(12'h9b0, 0)));
     wait_quiet();
     check_registers("after errors");
@@ -1371,6 +1534,54 @@ module osb_tb;
     wait_quiet();
     clear_status();
     check_registers("after clearing STATUS");
+
+    // A STATUS write in the cycle of a new error. At each offset one stray accumulator beat meets a read and then a
+    // write of STATUS, both sent at the same phase of the core clock, so both accesses fall on the same core cycle.
+    // An error that the read does not see yet is new to the write and must stay, so exactly one of them shows it.
+    last_kept = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      bit seen;
+      bit kept;
+      clear_status();
+      stray_locked_offset = offset;
+      ring_access_locked(0, 4'(REG_STATUS), 32'd0, status, value);
+      seen = value[ST_ACC_DROPPED];
+      wait (!stray_locked && !stray_acc_pending);
+      wait_cycles(8);
+      ring_access_locked(1, 4'(REG_STATUS), 32'd1 << ST_ACC_DROPPED, status, value);
+      if (status != RS_OK)
+        fail($sformatf("a write of STATUS answered status %0d", status));
+      wait (!stray_locked && !stray_acc_pending);
+      wait_cycles(8);
+      ring_access(0, 4'(REG_STATUS), 32'd0, status, value);
+      kept = value[ST_ACC_DROPPED];
+      if (seen == kept)
+        fail($sformatf("an accumulator beat %0d core cycles after a STATUS request was %s", offset,
+                       seen ? "seen by the read and kept by the write" : "lost between the read and the write"));
+      if (offset == 0 && !seen)
+        fail("the first offset of the STATUS sweep already falls after the access");
+      last_kept = kept;
+    end
+    if (!last_kept)
+      fail("the last offset of the STATUS sweep still falls before the access");
+    model.status[ST_ACC_DROPPED] = 1;
+    clear_status();
+    check_registers("after the STATUS sweep");
+
+    // A response that full slots hold back leaves in the first empty slot
+    ring_traffic_percent = 0;
+    for (int k = 0; k < 3; k++) begin
+      int id;
+      id = ring_post(0, 4'(REG_STAGES), 32'd0);
+      wait (ring_busy && ring_taken);
+      ring_dense = 20 + 7 * k;
+      ring_wait(id, status, value);
+      if (status != RS_OK || value != model.stages)
+        fail($sformatf("a response held back by full slots answered status %0d data %08h", status, value));
+    end
+    ring_traffic_percent = 40;
+    // The ring steps above moved no core work, so the watchdog starts afresh.
+    last_progress = cycle;
 
     // A core reset as a ring read leaves, then at later moments
     void'(traffic.push_stage(0, 0, 12'h9c0, src(12'h9c1, 0, 0, 1), src(12'h9c2, 0, 0, 1), 0, src(0, 0, 0, 0)));
@@ -1419,8 +1630,8 @@ module osb_tb;
     int unknown [4];
     unknown = '{0, 5, 6, 7};
 
-    // Missing sources stream zeros
-    void'(traffic.push_stage(0, 0, 12'h501, src(12'h5a0, 0, 0, 0), src(12'h5a1, 0, 1, 1), 1, src(12'h5a2, 0, 1, 0)));
+    // Missing sources stream zeros with the STAGE's in_format
+    void'(traffic.push_stage(2, 0, 12'h501, src(12'h5a0, 0, 0, 0), src(12'h5a1, 0, 1, 1), 1, src(12'h5a2, 0, 1, 0)));
     void'(traffic.push_op(traffic.writeback_word(12'h501, 0)));
     wait_quiet();
     check_registers("after missing sources");
@@ -1485,8 +1696,28 @@ module osb_tb;
     core_reset_pulse(3);
     void'(traffic.push_stage(0, 0, 12'h5f0, src(12'h510, 1, 0, 1), src(12'h510, 1, 1, 1), 0, src(0, 0, 0, 0)));
     wait_quiet();
-    for (int k = 0; k < 30; k++)
+    for (int k = 0; k < 28; k++)
       void'(traffic.push_stage(0, k % 2, 12'h600 + 12'(k), src(12'h510, 1, 0, 0), src(12'h510, 1, 1, 0), 0, src(0, 0, 0, 0)));
+    wait_quiet();
+
+    // Exactly two entries not held: the fill is taken. Its STAGE follows late, so that its D is not yet counted.
+    fill_lead = 1000;
+    void'(traffic.push_stage(0, 0, 12'h650, src(12'h651, 0, 1, 1), src(12'h510, 1, 0, 0), 0, src(0, 0, 0, 0), 60));
+    wait_quiet();
+    fill_lead = 2;
+    check_registers("after a fill met two entries not held");
+
+    // Exactly one entry not held, the fragment just read, which the allocation order put in entry 1: the fill is
+    // dropped.
+    begin
+      osb_fill fill;
+      fill = traffic.make_fill(12'h652, -1000, 1);
+      traffic.fills.push_back(fill);
+      model.add_fill(fill);
+    end
+    wait_quiet();
+    check_registers("after a fill met one entry not held");
+    void'(traffic.push_stage(0, 0, 12'h653, src(12'h510, 1, 0, 0), src(12'h510, 1, 1, 0), 0, src(0, 0, 0, 0)));
     wait_quiet();
     check_registers("with 32 entries held");
     void'(traffic.push_stage(0, 0, 12'h640, src(12'h510, 1, 0, 0), src(12'h510, 1, 1, 0), 0, src(0, 0, 0, 0)));
@@ -1499,7 +1730,23 @@ module osb_tb;
     end
     wait_quiet();
     check_registers("after a STAGE and a fill met a full table");
+
+    // A tile written back without reuse becomes the one entry not held. The allocation order put it in entry 30, so
+    // the only entry not held is high in the table.
     void'(traffic.push_op(traffic.writeback_word(12'h600, 0)));
+    wait_quiet();
+    if (!model.newest.exists(12'h600) || model.newest[12'h600].entry < 16)
+      fail("the bench expected tile 600 in one of the upper entries");
+    ring_write_expect(REG_STATUS, 32'd1 << ST_TABLE_FULL, RS_OK, "clearing TABLE_FULL");
+    model.status[ST_TABLE_FULL] = 0;
+    begin
+      osb_fill fill;
+      fill = traffic.make_fill(12'h654, -1000, 1);
+      traffic.fills.push_back(fill);
+      model.add_fill(fill);
+    end
+    wait_quiet();
+    check_registers("after a fill met one upper entry not held");
     void'(traffic.push_op(traffic.writeback_word(12'h601, 1)));
     void'(traffic.push_op(traffic.release_all_word()));
     wait_quiet();
