@@ -33,13 +33,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=kloop", "+test=drain", "+test=core_reset",
-                 "+test=ring_reset", "+test=ring", "+test=contract", "+test=bf16", "+test=review"]
+                 "+test=ring_reset", "+test=ring", "+test=contract", "+test=bf16", "+test=review",
+                 "+test=protocol"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/osb_ref_pkg.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "array_bits_per_cycle", "claimed": 512},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -29,7 +29,7 @@ architecture gets the same review, and its findings are added here.
      - A D entry is held from allocation until a WRITEBACK or a read
        without ``reuse``, or a RELEASE. It counts toward the 28 held
        entries of the dispatch contract.
-     - Protocol models (messages), bench ``contract``
+     - Protocol models (messages), bench ``contract``, ``protocol``
    * - 2
      - In a K-loop the next STAGE allocated D for a tag whose previous tile
        was still waiting for results. Either those results were lost and
@@ -38,14 +38,14 @@ architecture gets the same review, and its findings are added here.
      - Newest bit per entry, and lookups match only the newest copy.
        Sources bind to an index at L, and D is allocated when all sources
        have matched. A superseded tile takes its remaining beats by index.
-     - Protocol models (pipeline), bench ``kloop``
+     - Protocol models (pipeline), bench ``kloop``, ``protocol``
    * - 3
      - With 27 entries held, fills for later operations took every free
        entry and the operation at the head could not allocate D.
      - high
      - A fill never takes the last allocatable entry. The contract counts
        each STAGE's D from the moment it is sent.
-     - Protocol models (deadlock), bench ``contract``
+     - Protocol models (deadlock), bench ``contract``, ``protocol``
    * - 4
      - Fill and accumulator writes shared one W register per bank. During
        an FP32 drain a fill row needs up to three cycles, and fill words
@@ -139,7 +139,7 @@ architecture gets the same review, and its findings are added here.
      - high
      - It completes at once with no beats and sets
        ``WRITEBACK_MISSING``.
-     - bench ``review``
+     - bench ``review``, ``protocol``
    * - 16
      - After a core reset, accumulator results and fill beats of work from
        before the reset were taken as belonging to new entries.
@@ -164,3 +164,14 @@ architecture gets the same review, and its findings are added here.
      - high
      - FP32 tiles are transposed as 32-bit values.
      - bench ``review``, ``random``
+   * - 19
+     - Found while turning a protocol-model counterexample into a bench
+       case. With 27 tiles held, the head STAGE ends a hold by its own read
+       without ``reuse``, so the sender counted 28 with its D. Fills for
+       later STAGEs took the four unheld entries and the head's D found
+       none, with no ``STATUS`` bit set.
+     - high
+     - The dispatch contract counts a hold that an operation ends itself
+       as still held for that operation. No RTL change.
+     - Open: no bench run at the bound of the corrected contract yet, and
+       the models' hold limit of 1 cannot show it

@@ -427,9 +427,11 @@ find no entry for its fills or its D and wait until a core reset.
 - Fills arrive in the order of the operations that consume them, one fill
   for each distinct tag with ``fill`` set in an operation.
 - Held copies never exceed 28, counting each STAGE's D from the moment the
-  STAGE is sent. Four entries then remain for fills in flight and one for the
-  D of the operation at the head, so the head can always get its fills and
-  its D.
+  STAGE is sent. A hold that an operation ends itself, by a read without
+  ``reuse`` or by its D superseding a held copy, still counts for that
+  operation and stops counting for the operations sent after it. Four
+  entries then remain for fills in flight and one for the D of the operation
+  at the head, so the head can always get its fills and its D.
 - A source with ``fill`` clear names a held copy.
 - Every fill sends all four rows.
 

@@ -124,7 +124,9 @@ Findings
 
 Each failing case below was reported by a model, run against the plan and
 the rules that *Specification* adds to it. The fix is in the models. Each
-case is also a directed testbench case under the name given.
+case is also a directed case of the testbench's ``protocol`` run, under the
+name given, at full size with 32 entries and 28 holds (*Verification*,
+section "Runs").
 
 .. list-table::
    :header-rows: 1

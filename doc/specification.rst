@@ -371,12 +371,20 @@ readers. A fill takes its entry when its first beat is at F0, and a D when
 its STAGE leaves L. A fill is given the lowest-numbered FREE entry, or else
 the first replaceable entry at or after the victim pointer, which then
 moves to the entry after the one taken. A D takes its entry from the other
-end of that order: the highest-numbered FREE entry while two or more are
-free, or else the last replaceable entry before the victim pointer. With
-exactly one FREE entry and a fill's first beat at F0, D leaves that entry to
-the fill and takes the first replaceable entry, if there is one. A fill and
-a D given entries at one edge therefore never get the same one, which the
-pipeline model checks (see *Protocol models*).
+end of that order:
+
+- with two or more FREE entries, the highest-numbered one;
+- with exactly one FREE entry, that entry, unless a fill's first beat is at
+  F0 in the same cycle and some entry is replaceable, in which case D leaves
+  the FREE entry to the fill and takes the first replaceable entry at or
+  after the victim pointer;
+- with no FREE entry, the last replaceable entry before the victim pointer,
+  counting round from its end.
+
+A fill and a D given entries at one edge therefore never get the same one,
+which the pipeline model checks (see *Protocol models*). The model gives D a
+replaceable entry whenever one exists, which differs from this rule only in
+which entry is given, and that is never seen at the ports.
 
 An allocation wins over every other update of its entry at the same edge.
 When a consumed fill or a D takes the ``newest`` bit from an older copy at
@@ -456,12 +464,20 @@ Contracts
 The dispatch and array contracts are stated in *Interface*, sections
 "Dispatch contract" and "Array contract". The 28-entry hold limit is what
 lets the head operation finish. Counting each STAGE's D from the moment it
-is sent, at most 28 entries are held while the head's D is not yet
-allocated, and 28 only when the head releases a hold itself. At least four
-entries are then without a hold. One is kept for that D and the others
-take fills, of which the head needs at most three. Any of them that is not
-free holds a fill for the head, or belongs to an operation already past L. The reads of those operations don't wait on anything, and
+is sent, and counting a hold that the head ends itself as still held for
+the head, at most 27 entries are held while the head's D is not yet
+allocated. At least five entries are then without a hold. One is kept for
+that D and four take fills, of which the head needs at most three. Any of
+them that is not free holds a fill for the head, or belongs to an operation
+already past L. The reads of those operations don't wait on anything, and
 their entries become allocatable when the reads end.
+
+The testbench found that the earlier form of the contract, in which a hold
+that the head ends itself stopped counting as soon as the head was sent,
+lets the head wait for ever: 28 copies held with the head's D, four fills
+for later operations in the other entries, and no entry left for that D.
+The protocol models, with a hold limit of 1, are too small to show it, and
+the testbench has no run at the bound of the corrected contract yet.
 
 The array contract requires the array and the register file's port logic
 to be reset with the core, or drained before ``rst_n`` rises. After a core

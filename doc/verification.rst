@@ -98,10 +98,32 @@ Runs
      - The design review's cases (see Design review), including a D over an
        unconsumed fill, BF16 rows 2 and 3, WRITEBACK of a replaced tile, the
        FP32 transpose and disabled fill bytes over old data
+   * - ``protocol``
+     - The nine counterexamples of the protocol models (see Protocol models),
+       each from a core reset. Apart from the first half of the first case,
+       each holds 25 to 29 tiles before its sequence, which puts the table
+       at the hold limit. ``OCCUPANCY`` is read while STAGEs stream and while
+       a STAGE waits for a tile's last result, and must show exactly 28 held.
+       The hold breach is not required to finish, and ends with a core reset
+       and a STAGE after it. The one-free, fill-takes-old-copy and
+       writeback-refill cases are swept over nine steps that move the fill's
+       first beat from four cycles before to four cycles after the
+       operation, each step from a fresh table. The WRITEBACK may send the
+       fragment or report ``WRITEBACK_MISSING``, and both must occur over its
+       sweep
 
 The review run first writes all 32 entries with data, so that the
 byte-enable and BF16 cases land on old contents whichever entry the block
 picks.
+
+The ports don't show the edge at which a fill or a D takes its entry, so
+the protocol run sweeps instead of aiming. The bench holds the operation and
+the fill at their idle ports until two planned cycles and fails the step if
+either is taken at any other cycle. By the specification both take their
+entries one edge after they are taken at the port, so offset 0 puts them on
+one edge, and the window of four cycles either way leaves room for a
+pipeline that is a cycle or two longer. The fourth case keeps 28 held with
+a RELEASE ahead of each of the two later STAGEs.
 
 The ports never show the core cycle in which a ring access is made, so the
 ``STATUS`` case is checked against a read. The bench sends a read and then a

@@ -608,20 +608,17 @@ package osb_ref_pkg;
         OP_STAGE:
           accept_stage(op, cycle, result);
         OP_WRITEBACK: begin
-          osb_copy tile;
+          osb_copy copy;
           writebacks++;
-          // A consumed fragment is not a tile, so it is treated as missing.
-          tile = null;
-          if (newest.exists(key))
-            if (newest[key].is_tile)
-              tile = newest[key];
-          if (tile == null) begin
+          // The newest copy is a tile or a consumed fragment, which is sent as its four rows.
+          copy = newest.exists(key) ? newest[key] : null;
+          if (copy == null) begin
             status[ST_WRITEBACK_MISSING] = 1;
             result.dropped = 1;
           end else begin
-            result.writeback = new(op.serial, tile);
-            tile.held = word[60];
-            tile.reads_pending++;
+            result.writeback = new(op.serial, copy);
+            copy.held = word[60];
+            copy.reads_pending++;
           end
         end
         OP_RELEASE: begin

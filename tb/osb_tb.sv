@@ -133,6 +133,16 @@ module osb_tb;
   longint wb_timed_idle = 0;
   longint op_idle_cycles = 0;
 
+  // TIMED RACES
+  osb_op   op_timed = null;             // offered no earlier than op_timed_cycle
+  longint  op_timed_cycle = 0;
+  longint  op_timed_taken = -1;
+  osb_fill fill_timed = null;           // first beat offered no earlier than fill_timed_cycle
+  longint  fill_timed_cycle = 0;
+  longint  fill_timed_taken = -1;
+  logic [11:0] acc_paused_tag = '0;     // beat 7 of this tile waits while acc_paused is set
+  bit          acc_paused = 0;
+
   // MEASUREMENTS
   int     probe_serial [int];
   int     latency_worst = 0;
@@ -337,6 +347,8 @@ module osb_tb;
     end
     op = traffic.ops.pop_front();
     ops_sent++;
+    if (op == op_timed)
+      op_timed_taken = cycle;
     last_progress = cycle;
     result = model.accept(op, cycle);
     if (model.last_note != "")
@@ -360,6 +372,8 @@ module osb_tb;
     end
     fill = traffic.fills[0];
     last_progress = cycle;
+    if (fill_beat_index == 0 && fill == fill_timed)
+      fill_timed_taken = cycle;
     if (fill_beat_index == 0)
       model.fill_started(fill);
     fill_beat_index++;
@@ -543,6 +557,8 @@ module osb_tb;
     dop_data_next = traffic.junk ? drive_rng.word64() : 64'd0;
     if (traffic.ops.size() == 0)
       return;
+    if (traffic.ops[0] == op_timed && cycle < op_timed_cycle)
+      return;
     if (traffic.ops[0].gap > 0) begin
       traffic.ops[0].gap--;
       return;
@@ -576,6 +592,8 @@ module osb_tb;
     if (traffic.fills.size() == 0)
       return;
     fill = traffic.fills[0];
+    if (fill_beat_index == 0 && fill == fill_timed && cycle < fill_timed_cycle)
+      return;
     if (fill_beat_index == 0 && fill.op_serial >= next_unsent() + fill_lead)
       return;
     if (drive_rng.chance(fill_idle_percent))
@@ -587,6 +605,12 @@ module osb_tb;
     fill_last_next = (fill_beat_index == fill.beats() - 1);
     // Only the first beat's tag counts, so the others carry noise.
     fill_tag_next = (fill_beat_index == 0 || !traffic.junk) ? fill.tag : 12'(drive_rng.next());
+  endfunction
+
+  function automatic bit acc_job_ready(osb_acc_job job);
+    if (acc_paused && job.tile.tag == acc_paused_tag && job.next_beat == 7)
+      return 0;
+    return job.ready_cycle <= cycle;
   endfunction
 
   function automatic void plan_acc();
@@ -623,11 +647,11 @@ module osb_tb;
     if (acc_interleave) begin
       int ready [$];
       foreach (acc_jobs[k])
-        if (acc_jobs[k].ready_cycle <= cycle)
+        if (acc_job_ready(acc_jobs[k]))
           ready.push_back(k);
       if (ready.size() > 0)
         pick = ready[drive_rng.below(ready.size())];
-    end else if (acc_jobs[0].ready_cycle <= cycle)
+    end else if (acc_job_ready(acc_jobs[0]))
       pick = 0;
     if (pick < 0)
       return;
@@ -1975,6 +1999,308 @@ module osb_tb;
     end
   endtask
 
+  // PROTOCOL CASES
+  // Held FP32 tiles first_tile, first_tile + 1, ... made from one fragment that every STAGE reads with reuse. From an
+  // empty table the fragment takes entry 0 and the tiles take entries 31 downwards. The last STAGE reads the fragment
+  // without reuse, which leaves it replaceable, unless keep_fragment is set.
+  task automatic hold_tiles(int count, logic [11:0] first_tile, logic [11:0] fragment, bit keep_fragment);
+    for (int k = 0; k < count; k++) begin
+      bit reuse;
+      reuse = keep_fragment || k < count - 1;
+      void'(traffic.push_stage(0, 0, first_tile + 12'(k), src(fragment, reuse, 0, k == 0), src(fragment, reuse, 1, k == 0),
+                               0, src(0, 0, 0, 0), 0, 0));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic expect_held(int count, string where);
+    ring_read_expect(REG_OCCUPANCY, 32'(count) << 8, 32'h0000_3f00, {where, ", held entries"});
+  endtask
+
+  // Offers the operation and the first beat of the fill offset cycles apart. Both ports are idle by then.
+  function automatic void plan_race(osb_op op, osb_fill fill, int offset);
+    op_timed = op;
+    op_timed_cycle = cycle + 30;
+    op_timed_taken = -1;
+    fill_timed = fill;
+    fill_timed_cycle = op_timed_cycle + offset;
+    fill_timed_taken = -1;
+  endfunction
+
+  function automatic void check_race(int offset, string where);
+    if (op_timed_taken < 0 || fill_timed_taken < 0 || fill_timed_taken - op_timed_taken != offset)
+      fail($sformatf("%s: the fill's first beat was taken %0d cycles after the operation, planned %0d", where,
+                     fill_timed_taken - op_timed_taken, offset));
+    op_timed = null;
+    fill_timed = null;
+  endfunction
+
+  // A fill consumed with reuse by a STAGE whose D names the same tag. The fragment loses its hold with the newest
+  // bit, so only the tile counts.
+  task automatic protocol_supersede_hold();
+    core_reset_pulse(3);
+    fill_lead = 1000;
+    void'(traffic.push_stage(0, 0, 12'h100, src(12'h100, 1, 0, 1), src(12'h100, 0, 1, 1), 0, src(0, 0, 0, 0), 40));
+    wait_quiet();
+    expect_held(1, "supersede_hold");
+    check_registers("supersede_hold");
+    void'(traffic.push_op(traffic.release_word(12'h100)));
+    wait_quiet();
+    expect_held(0, "supersede_hold after RELEASE");
+    check_registers("supersede_hold after RELEASE");
+
+    core_reset_pulse(3);
+    hold_tiles(27, 12'h120, 12'h11f, 0);
+    void'(traffic.push_stage(0, 0, 12'h101, src(12'h101, 1, 0, 1), src(12'h101, 0, 1, 1), 0, src(0, 0, 0, 0), 40));
+    wait_quiet();
+    expect_held(28, "supersede_hold with 27 tiles held");
+    check_registers("supersede_hold with 27 tiles held");
+    void'(traffic.push_op(traffic.release_word(12'h101)));
+    wait_quiet();
+    expect_held(27, "supersede_hold with 27 tiles held, after RELEASE");
+    check_registers("supersede_hold with 27 tiles held, after RELEASE");
+  endtask
+
+  // 28 tiles held. Each STAGE reads one of them without reuse and takes a new D, so the count stays at 28 at every
+  // edge while they stream.
+  task automatic protocol_release_order();
+    int status;
+    logic [31:0] value;
+    int samples;
+    core_reset_pulse(3);
+    fill_lead = 1000;
+    hold_tiles(28, 12'h200, 12'h2ff, 0);
+    for (int k = 0; k < 12; k++)
+      void'(traffic.push_stage(k % 3, k % 2, 12'h240 + 12'(k), src(12'h280 + 12'(k), 0, 0, 1),
+                               src(12'h280 + 12'(k), 0, 1, 1), 1, src(12'h200 + 12'(k), 0, k % 2, 0)));
+    samples = 0;
+    while (traffic.ops.size() > 0 || stage_queue.size() > 0) begin
+      ring_access(0, REG_OCCUPANCY, 32'd0, status, value);
+      if (status != RS_OK || value[13:8] != 6'd28)
+        fail($sformatf("release_order: OCCUPANCY reads %08h (status %0d) while the STAGEs stream, expected 28 held",
+                       value, status));
+      if (stage_queue.size() > 0)
+        samples++;
+    end
+    if (samples < 3)
+      fail($sformatf("release_order: only %0d OCCUPANCY reads fell inside the stream", samples));
+    wait_quiet();
+    check_registers("release_order");
+  endtask
+
+  // 27 tiles held and tile t owing its last result. The STAGE binds its fill of x with reuse and waits at the lookup
+  // for t. Its hold changes, and D = x, are made only when it leaves, so 28 are held throughout.
+  task automatic protocol_hold_at_leave();
+    int status;
+    logic [31:0] value;
+    core_reset_pulse(3);
+    fill_lead = 1000;
+    hold_tiles(27, 12'h300, 12'h3ff, 0);
+    acc_paused_tag = 12'h320;
+    acc_paused = 1;
+    void'(traffic.push_stage(0, 0, 12'h320, src(12'h321, 0, 0, 1), src(12'h321, 0, 1, 1), 0, src(0, 0, 0, 0)));
+    while (!model.newest.exists('h320) || model.newest['h320].beats_in < 7)
+      @(posedge core_clk);
+
+    void'(traffic.push_stage(1, 0, 12'h322, src(12'h322, 1, 0, 1), src(12'h322, 0, 1, 1), 1, src(12'h320, 0, 0, 0)));
+    wait_program(0);
+    while (traffic.fills.size() > 0)
+      @(posedge core_clk);
+    wait_cycles(20);
+    for (int k = 0; k < 2; k++) begin
+      ring_access(0, REG_OCCUPANCY, 32'd0, status, value);
+      if (status != RS_OK || value[13:8] != 6'd28)
+        fail($sformatf("hold_at_leave: OCCUPANCY reads %08h (status %0d) while the STAGE waits, expected 28 held",
+                       value, status));
+    end
+    if (stage_queue.size() != 1 || stage_queue[0].beats_seen != 0)
+      fail("hold_at_leave: the STAGE streamed before the last result of the tile it reads");
+    acc_paused = 0;
+    wait_quiet();
+    expect_held(28, "hold_at_leave");
+    check_registers("hold_at_leave");
+  endtask
+
+  // 27 tiles held. Six fills for the second and third STAGEs arrive before the first, which needs none. The fill
+  // reserve keeps the last entry for the first STAGE's D. A RELEASE before each later STAGE keeps 28 held.
+  task automatic protocol_reserve();
+    int sent;
+    core_reset_pulse(3);
+    hold_tiles(27, 12'h400, 12'h4ff, 0);
+    fill_lead = 1000;
+    sent = ops_sent;
+    void'(traffic.push_stage(0, 0, 12'h440, src(12'h400, 1, 0, 0), src(12'h401, 1, 1, 0), 0, src(0, 0, 0, 0), 80));
+    void'(traffic.push_op(traffic.release_word(12'h402)));
+    void'(traffic.push_stage(1, 0, 12'h441, src(12'h450, 0, 0, 1), src(12'h451, 0, 1, 1), 1, src(12'h452, 0, 0, 1)));
+    void'(traffic.push_op(traffic.release_word(12'h403)));
+    void'(traffic.push_stage(2, 1, 12'h442, src(12'h453, 0, 1, 1), src(12'h454, 0, 0, 1), 1, src(12'h455, 0, 1, 1)));
+    while (traffic.fills.size() > 2)
+      @(posedge core_clk);
+    if (ops_sent != sent)
+      fail("reserve: the first STAGE was taken before four fills had run ahead of it");
+    wait_quiet();
+    expect_held(28, "reserve");
+    check_registers("reserve");
+  endtask
+
+  // 29 held, then a STAGE with three fills. HOLD_LIMIT is set, the STAGE may wait for ever, and a core reset
+  // recovers the block.
+  task automatic protocol_hold_breach();
+    core_reset_pulse(3);
+    hold_tiles(29, 12'h500, 12'h5ff, 0);
+    fill_lead = 1000;
+    void'(traffic.push_stage(0, 0, 12'h540, src(12'h550, 0, 0, 1), src(12'h551, 0, 1, 1), 1, src(12'h552, 0, 0, 1)));
+    wait_cycles(200);
+    ring_read_expect(REG_STATUS, 32'd1 << ST_HOLD_LIMIT, '1, "hold_breach, STATUS with 29 held");
+
+    core_reset_pulse(3);
+    void'(traffic.push_stage(1, 0, 12'h541, src(12'h553, 0, 0, 1), src(12'h554, 0, 1, 1), 1, src(12'h553, 0, 1, 1)));
+    void'(traffic.push_op(traffic.writeback_word(12'h541, 0)));
+    wait_quiet();
+    check_registers("hold_breach after the core reset");
+  endtask
+
+  // One FREE entry and four replaceable copies, with 27 tiles held. A STAGE takes its D as an unrelated fill starts,
+  // and each step of the sweep moves the fill by one cycle from a fresh table.
+  task automatic protocol_one_free();
+    for (int offset = -4; offset <= 4; offset++) begin
+      osb_op   stage;
+      osb_copy tile;
+      string   where;
+      where = $sformatf("one_free, fill %0d cycles after the STAGE", offset);
+      core_reset_pulse(3);
+      fill_lead = 1000;
+      hold_tiles(26, 12'h600, 12'h6ff, 0);
+      void'(traffic.push_stage(0, 0, 12'h620, src(12'h630, 0, 0, 1), src(12'h631, 0, 1, 1), 1, src(12'h632, 0, 0, 1)));
+      wait_quiet();
+
+      stage = traffic.push_stage(0, 0, 12'h621, src(12'h600, 1, 0, 0), src(12'h600, 1, 1, 0), 0, src(0, 0, 0, 0));
+      void'(traffic.push_op(traffic.writeback_word(12'h621, 0)));
+      void'(traffic.push_stage(1, 0, 12'h622, src(12'h633, 0, 0, 1), src(12'h633, 0, 1, 1), 0, src(0, 0, 0, 0)));
+      void'(traffic.push_op(traffic.writeback_word(12'h622, 0)));
+      plan_race(stage, traffic.fills[traffic.fills.size() - 1], offset);
+      while (op_timed_taken < 0)
+        @(posedge core_clk);
+      tile = model.newest['h621];
+      wait_quiet();
+      check_race(offset, where);
+      $display("%s: D given entry %0d", where, tile.entry);
+      check_registers(where);
+    end
+  endtask
+
+  // The refill of x is consumed at the edge where D is given the entry of the older copy of x, the only replaceable
+  // one. The new tile must keep that entry.
+  task automatic protocol_dest_takes_old_copy();
+    osb_copy old;
+    osb_copy tile;
+    core_reset_pulse(3);
+    check_dest = 1;
+    fill_lead = 1000;
+    hold_tiles(25, 12'h700, 12'h7ff, 1);
+    void'(traffic.push_stage(0, 0, 12'h720, src(12'h730, 0, 0, 1), src(12'h730, 0, 1, 1), 0, src(0, 0, 0, 0)));
+    wait_quiet();
+    old = model.newest['h730];
+
+    void'(traffic.push_stage(1, 0, 12'h721, src(12'h730, 0, 1, 1), src(12'h730, 0, 0, 1), 0, src(0, 0, 0, 0), 40));
+    void'(traffic.push_op(traffic.writeback_word(12'h721, 0)));
+    void'(traffic.push_stage(2, 0, 12'h722, src(12'h731, 0, 0, 1), src(12'h732, 0, 1, 1), 1, src(12'h733, 0, 0, 1)));
+    void'(traffic.push_op(traffic.writeback_word(12'h722, 0)));
+    wait_program(2);
+    tile = model.newest['h721];
+    wait_quiet();
+    check_dest = 0;
+    if (tile.entry != old.entry)
+      fail($sformatf("dest_takes_old_copy: D was given entry %0d, not the older copy's entry %0d", tile.entry, old.entry));
+    check_registers("dest_takes_old_copy");
+  endtask
+
+  // A full table in which the older copy of x is the first replaceable entry. A fill starts as a STAGE consumes the
+  // refill of x, swept as for one_free.
+  task automatic protocol_fill_takes_old_copy();
+    for (int offset = -4; offset <= 4; offset++) begin
+      osb_op stage;
+      string where;
+      where = $sformatf("fill_takes_old_copy, fill %0d cycles after the STAGE", offset);
+      core_reset_pulse(3);
+      fill_lead = 1000;
+      hold_tiles(25, 12'h800, 12'h8ff, 1);
+      void'(traffic.push_stage(0, 0, 12'h820, src(12'h830, 0, 0, 1), src(12'h831, 0, 1, 1), 0, src(0, 0, 0, 0)));
+      wait_quiet();
+
+      stage = traffic.push_stage(1, 0, 12'h821, src(12'h830, 0, 1, 1), src(12'h830, 0, 0, 1), 0, src(0, 0, 0, 0));
+      void'(traffic.push_op(traffic.writeback_word(12'h821, 0)));
+      void'(traffic.push_stage(2, 0, 12'h822, src(12'h832, 0, 0, 1), src(12'h833, 0, 1, 1), 1, src(12'h834, 0, 0, 1)));
+      void'(traffic.push_op(traffic.writeback_word(12'h822, 0)));
+      plan_race(stage, traffic.fills[traffic.fills.size() - 1], offset);
+      wait_quiet();
+      check_race(offset, where);
+      check_registers(where);
+    end
+  endtask
+
+  // 27 held and no FREE entry. A WRITEBACK of the unheld fragment y meets the refill of y, which takes y's entry as
+  // the first replaceable one. The WRITEBACK sends y's own rows or completes with WRITEBACK_MISSING, never the
+  // refill's rows.
+  task automatic protocol_writeback_refill();
+    int sent;
+    int missed;
+    sent = 0;
+    missed = 0;
+    for (int offset = -4; offset <= 4; offset++) begin
+      osb_op   writeback;
+      osb_copy first;
+      string   where;
+      where = $sformatf("writeback_refill, refill %0d cycles after the WRITEBACK", offset);
+      core_reset_pulse(3);
+      fill_lead = 1000;
+      hold_tiles(26, 12'h900, 12'h9ff, 1);
+      void'(traffic.push_stage(0, 0, 12'h920, src(12'h930, 0, 0, 1), src(12'h931, 0, 1, 1), 0, src(0, 0, 0, 0)));
+      wait_quiet();
+
+      // Which of the two comes first is the race under test, so the model must not hand y's entry to the refill on
+      // its own. A reader that only the model sees keeps y off its list of replaceable copies.
+      first = model.newest['h930];
+      first.reads_pending++;
+      writeback = traffic.push_op(traffic.writeback_word(12'h930, 0));
+      void'(traffic.push_stage(1, 0, 12'h921, src(12'h920, 0, 0, 1), src(12'h932, 0, 1, 1), 1, src(12'h930, 0, 0, 1)));
+      plan_race(writeback, traffic.fills[traffic.fills.size() - 1], offset);
+      wait_program(0);
+      while (stage_queue.size() > 0)
+        @(posedge core_clk);
+      wait_cycles(40);
+      check_race(offset, where);
+      model.read_done(first);
+      if (wb_queue.size() > 0 && wb_queue[0].tile == first) begin
+        if (wb_queue[0].beats_seen != 0)
+          fail($sformatf("%s: the WRITEBACK stopped after %0d rows", where, wb_queue[0].beats_seen));
+        void'(wb_queue.pop_front());
+        model.read_done(first);
+        model.status[ST_WRITEBACK_MISSING] = 1;
+        missed++;
+      end else
+        sent++;
+      wait_quiet();
+      check_registers(where);
+    end
+    $display("writeback_refill: %0d WRITEBACKs sent the fragment, %0d found it replaced", sent, missed);
+    if (sent == 0 || missed == 0)
+      fail("writeback_refill: the sweep did not cross the race between the WRITEBACK and the refill");
+  endtask
+
+  // The protocol models' counterexamples, each from a core reset.
+  task automatic test_protocol();
+    protocol_supersede_hold();
+    protocol_release_order();
+    protocol_hold_at_leave();
+    protocol_reserve();
+    protocol_hold_breach();
+    protocol_one_free();
+    protocol_dest_takes_old_copy();
+    protocol_fill_takes_old_copy();
+    protocol_writeback_refill();
+  endtask
+
   // WATCHDOG
   // The bench uses no fork: Verilator 5.046 loses clock edges for other processes when a fork runs in the time
   // step of an edge.
@@ -1998,6 +2324,7 @@ module osb_tb;
   initial begin wait (test_start); if (test_name == "contract") begin test_contract(); test_end = 1; end end
   initial begin wait (test_start); if (test_name == "bf16") begin test_bf16(); test_end = 1; end end
   initial begin wait (test_start); if (test_name == "review") begin test_review(); test_end = 1; end end
+  initial begin wait (test_start); if (test_name == "protocol") begin test_protocol(); test_end = 1; end end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2015,7 +2342,7 @@ module osb_tb;
       ring_sent_id[k] = -1;
     end
     if (!(test_name inside {"workload", "random", "kloop", "drain", "core_reset", "ring_reset", "ring", "contract",
-                            "bf16", "review"}))
+                            "bf16", "review", "protocol"}))
       fail($sformatf("unknown test %s", test_name));
 
     repeat (6)
