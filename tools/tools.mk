@@ -6,11 +6,18 @@ SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
 # PLACE AND ROUTE
 PNR       = laypnr
 PNR_FLAGS = -no_init -no_splash -exit -threads $(THREADS)
+PNR_LOG_GATE = tools/log_gate.sh
 
 # SIMULATION
+# SIM_RUN takes the top module, then the sources, and runs in four states. It exits non-zero on $error.
 SIM       = poppy
 SIM_FLAGS = sim
+SIM_RUN   = $(SIM) $(SIM_FLAGS) --threads 1 --build-threads 4 --top
 
 # EQUIVALENCE
 EQUIV       = eqcheck
 EQUIV_FLAGS = --config
+EQUIV_RUN   = tools/equiv.sh
+
+# The router keeps making new starts for up to half an hour while a route does not close.
+export ROUTE_OPTIONS = -droute_time_limit 1800
