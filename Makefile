@@ -1,9 +1,10 @@
-THREADS      ?= 4
+THREADS      ?= 8
 NUM_BANKS    ?= 8
-BUILD        ?= build/flow
-BUILD_CACHE  ?= /var/cache/osb-build
+BUILD        ?= build/osb
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
+KLAYOUT      ?= klayout
 RTL          ?= $(sort $(wildcard rtl/*.v))
 
 export BUILD PLATFORM_DIR THREADS
@@ -14,15 +15,22 @@ export BUILD PLATFORM_DIR THREADS
 include tools/tools.mk
 -include models/model.mk
 
-.PHONY: flow synth floorplan pdn scan global_place stitch place picture check check_bad_floorplan FORCE
+.PHONY: test flow synth floorplan pdn scan global_place stitch place picture check check_bad_floorplan FORCE \
+	cts repair hold hold_shift global_route route antenna fill eco final gds handoff checks signoff \
+	clock_report check_bad_clock_report check_cells check_bad_cells scan_sim scan_sim_bad equiv equiv_bad equiv_placed
 
-flow: place
+flow: gds
+
+# TEST
+# What CI runs on every landing.
+test:
+	sh scripts/test.sh
 
 # BUILD FOLDER
-# build/ is a link into the machine's cache and is never committed.
+# build/ is never committed. On a work machine it is made by hand as a link into a cache, so that
+# a clean checkout, as CI has, starts with a plain empty folder.
 build:
-	mkdir -p $(BUILD_CACHE)
-	ln -sfn $(BUILD_CACHE) build
+	mkdir -p build
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs or settings changes, not their dates. A stamp
@@ -38,6 +46,7 @@ define layout
 	@mkdir -p $(dir $@)
 	$(PNR) $(PNR_FLAGS) -log $(dir $@)$(1).log flow/$(1).tcl > /dev/null || \
 		{ tail -n 30 $(dir $@)$(1).log; exit 1; }
+	$(PNR_LOG_GATE) $(dir $@)$(1).log
 endef
 
 # SYNTHESIS
@@ -107,6 +116,236 @@ $(BUILD)/stamps/place: $(BUILD)/stitch/stitch.odb flow/place.tcl flow/corner.tcl
 $(BUILD)/place/place.odb: $(BUILD)/stamps/place
 	$(call layout,place)
 
+# CLOCK TREE
+REPAIR_INPUTS = flow/corners.tcl flow/reports.tcl flow/clocks.tcl constraints/func.sdc
+
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/stamps/cts: $(BUILD)/place/place.odb flow/cts.tcl $(REPAIR_INPUTS) FORCE
+	$(call stamp,)
+
+$(BUILD)/cts/cts.odb: $(BUILD)/stamps/cts
+	$(call layout,cts)
+
+# TIMING REPAIR AFTER THE TREE
+repair: $(BUILD)/repair/repair.odb
+
+$(BUILD)/stamps/repair: $(BUILD)/cts/cts.odb flow/repair.tcl $(REPAIR_INPUTS) FORCE
+	$(call stamp,)
+
+$(BUILD)/repair/repair.odb: $(BUILD)/stamps/repair
+	$(call layout,repair)
+
+# HOLD REPAIR
+hold: $(BUILD)/hold/hold.odb
+
+$(BUILD)/stamps/hold: $(BUILD)/repair/repair.odb flow/hold.tcl $(REPAIR_INPUTS) FORCE
+	$(call stamp,)
+
+$(BUILD)/hold/hold.odb: $(BUILD)/stamps/hold
+	$(call layout,hold)
+
+# Shift mode times the crossing between the two clocks, which func sets aside.
+hold_shift: $(BUILD)/hold_shift/hold_shift.odb
+
+$(BUILD)/stamps/hold_shift: $(BUILD)/hold/hold.odb flow/hold_shift.tcl $(REPAIR_INPUTS) constraints/shift.sdc FORCE
+	$(call stamp,)
+
+$(BUILD)/hold_shift/hold_shift.odb: $(BUILD)/stamps/hold_shift
+	$(call layout,hold_shift)
+
+# GLOBAL ROUTE
+global_route: $(BUILD)/global_route/global_route.odb
+
+$(BUILD)/stamps/global_route: $(BUILD)/hold_shift/hold_shift.odb flow/global_route.tcl $(REPAIR_INPUTS) FORCE
+	$(call stamp,)
+
+$(BUILD)/global_route/global_route.odb: $(BUILD)/stamps/global_route
+	$(call layout,global_route)
+	@mkdir -p $(BUILD)/picture
+	PICTURE_DEF=$(BUILD)/global_route/global_route.def PICTURE_PNG=$(BUILD)/picture/global_route.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash -exit -threads $(THREADS) \
+		-log $(BUILD)/picture/global_route.log flow/picture.tcl > /dev/null 2>&1 || \
+		{ tail -n 30 $(BUILD)/picture/global_route.log; exit 1; }
+
+# DETAILED ROUTE, ANTENNAS, FILL AND ECO
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/stamps/route: $(BUILD)/global_route/global_route.odb flow/route.tcl $(REPAIR_INPUTS) tools/tools.mk FORCE
+	$(call stamp,)
+
+$(BUILD)/route/route.odb: $(BUILD)/stamps/route
+	$(call layout,route)
+
+antenna: $(BUILD)/antenna/antenna.odb
+
+$(BUILD)/stamps/antenna: $(BUILD)/route/route.odb flow/antenna.tcl FORCE
+	$(call stamp,)
+
+$(BUILD)/antenna/antenna.odb: $(BUILD)/stamps/antenna
+	$(call layout,antenna)
+
+fill: $(BUILD)/fill/fill.odb
+
+$(BUILD)/stamps/fill: $(BUILD)/antenna/antenna.odb flow/fill.tcl FORCE
+	$(call stamp,)
+
+$(BUILD)/fill/fill.odb: $(BUILD)/stamps/fill
+	$(call layout,fill)
+
+eco: $(BUILD)/eco/eco.odb
+
+$(BUILD)/stamps/eco: $(BUILD)/fill/fill.odb flow/eco.tcl $(REPAIR_INPUTS) FORCE
+	$(call stamp,)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/stamps/eco
+	$(call layout,eco)
+
+# FINAL DATABASE
+# The routed database, its DEF and netlist, and the parasitics of each corner.
+final: $(BUILD)/final/osb.def
+
+$(BUILD)/stamps/final: $(BUILD)/eco/eco.odb flow/final.tcl $(REPAIR_INPUTS) FORCE
+	$(call stamp,)
+
+$(BUILD)/final/osb.def: $(BUILD)/stamps/final
+	$(call layout,final)
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cells' layouts. The register
+# files have no layout of their own.
+gds: $(BUILD)/final/osb.gds
+
+$(BUILD)/stamps/gds: $(BUILD)/final/osb.def flow/gds.py FORCE
+	$(call stamp,)
+
+$(BUILD)/final/osb.gds: $(BUILD)/stamps/gds
+	GDS_DEF=$(BUILD)/final/osb.def GDS_OUT=$@ GDS_ALLOW_EMPTY='fakeregfile_.*' \
+		$(KLAYOUT) -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 || \
+		{ tail -n 30 $(BUILD)/final/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, from the constraints without the
+# port drivers, since the view's tool counts the driver into every arc.
+HANDOFF = $(BUILD)/handoff
+
+HANDOFF_DESIGN = $(HANDOFF)/osb.lef $(HANDOFF)/osb.v $(foreach corner,slow typical fast,$(HANDOFF)/osb_$(corner).spef)
+
+handoff: $(HANDOFF)/osb.gds $(HANDOFF_DESIGN) $(HANDOFF)/osb_func.sdc $(HANDOFF)/osb_shift.sdc \
+	$(foreach corner,slow typical fast,$(HANDOFF)/osb_$(corner).lib)
+
+$(HANDOFF)/osb.gds: $(BUILD)/final/osb.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DESIGN) &: $(BUILD)/final/osb.def flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(PNR) $(PNR_FLAGS) -log $(HANDOFF)/handoff.log flow/handoff.tcl > /dev/null || \
+		{ tail -n 30 $(HANDOFF)/handoff.log; exit 1; }
+
+$(HANDOFF)/osb_%.sdc: $(BUILD)/final/osb.def flow/handoff_sdc.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	SDC_MODE=$* $(PNR) $(PNR_FLAGS) -log $(HANDOFF)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null || \
+		{ tail -n 30 $(HANDOFF)/sdc_$*.log; exit 1; }
+
+$(HANDOFF)/osb_%.lib: $(BUILD)/final/osb.def flow/timing_view.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) -log $(HANDOFF)/view_$*.log flow/timing_view.tcl > /dev/null || \
+		{ tail -n 30 $(HANDOFF)/view_$*.log; exit 1; }
+
+# OWN CHECKS OF THE ROUTED LAYOUT
+# Figures that sign-off does not measure: clock trees, SLVT share, the scan chains and equivalence
+# of the routed netlist with the RTL. Each check has a case that it must fail.
+REPORTS = $(BUILD)/reports
+
+checks: clock_report check_cells scan_sim equiv
+
+clock_report: $(HANDOFF)/osb.lef
+	@mkdir -p $(REPORTS)
+	CLOCK_DEF=$(BUILD)/final/osb.def CLOCK_SPEF_SLOW=$(HANDOFF)/osb_slow.spef \
+		CLOCK_SPEF_FAST=$(HANDOFF)/osb_fast.spef CLOCK_REPORT=$(REPORTS)/clocks.rpt \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+
+# The placed design has no tree, so no macro is clocked ahead.
+check_bad_clock_report: $(HANDOFF)/osb.lef
+	! CLOCK_DEF=$(BUILD)/place/place.def CLOCK_SPEF_SLOW=$(HANDOFF)/osb_slow.spef \
+		CLOCK_SPEF_FAST=$(HANDOFF)/osb_fast.spef CLOCK_REPORT=$(REPORTS)/clocks_bad.rpt \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
+
+check_cells: $(BUILD)/final/osb.def
+	CELLS_DEF=$< $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_cells.tcl
+
+# Every RVT cell turned SLVT takes the share over its limit.
+check_bad_cells: $(BUILD)/final/osb.def
+	@mkdir -p $(REPORTS)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(REPORTS)/all_slvt.def
+	! CELLS_DEF=$(REPORTS)/all_slvt.def $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/check_cells.tcl
+
+# SCAN SHIFT
+# The routed netlist runs in Verilator with cell models made from the slow Liberty. The clock gate
+# has no function there, so tests/scan/icg_model.v stands in for each size of it, the register file
+# takes its own model, and taps and fillers get empty modules. Chain lengths come from the stitching report.
+SCAN_SIM  = $(BUILD)/scan_sim
+SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 \
+	OA_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind).lib.gz) \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SCAN_LENGTHS = $(shell awk '/^chain/ {printf "+length%d=%d ", $$2, $$4}' $(BUILD)/stitch/chains.rpt 2>/dev/null)
+
+$(SCAN_SIM)/cells.v: $(BUILD)/final/osb.def
+	@mkdir -p $(@D)
+	for lib in $(SCAN_LIBS); do case $$lib in *.gz) gzip -dc $$lib ;; *) cat $$lib ;; esac > $(@D)/$$(basename $$lib .gz); done
+	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(@D)/$(notdir $(lib:.gz=));) \
+		write_verilog -noattr $@"
+	for cell in TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)); do \
+		printf 'module %s();\nendmodule\n' $$cell; done >> $@
+
+# $(1): netlist, $(2): build folder of the simulation
+define scan_build
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_tb \
+		-Mdir $(2) tests/scan/scan_tb.sv tests/scan/icg_model.v macros/fakeregfile_128x64.v $(SCAN_SIM)/cells.v $(1) \
+		> $(2).log 2>&1 || { tail -n 30 $(2).log; exit 1; }
+endef
+SCAN_RUN_FLAGS = $(SCAN_LENGTHS) +verilator+seed+1 +verilator+rand+reset+2
+
+scan_sim: $(SCAN_SIM)/cells.v $(BUILD)/final/osb.v
+	$(call scan_build,$(BUILD)/final/osb.v,$(SCAN_SIM)/routed)
+	$(SCAN_SIM)/routed/Vscan_tb $(SCAN_RUN_FLAGS)
+
+# The simulation must fail when two chains end on each other's port.
+scan_sim_bad: $(SCAN_SIM)/cells.v $(BUILD)/final/osb.v
+	sed -e 's/(scan_out\[0\])/(SWAP_A)/; s/(scan_out\[1\])/(scan_out[0])/; s/(SWAP_A)/(scan_out[1])/' \
+		$(BUILD)/final/osb.v > $(SCAN_SIM)/swapped.v
+	! cmp -s $(BUILD)/final/osb.v $(SCAN_SIM)/swapped.v
+	$(call scan_build,$(SCAN_SIM)/swapped.v,$(SCAN_SIM)/swapped)
+	! $(SCAN_SIM)/swapped/Vscan_tb $(SCAN_RUN_FLAGS)
+
+# EQUIVALENCE
+equiv: $(BUILD)/final/osb.v
+	$(EQUIV_RUN) $(BUILD) $(PLATFORM_DIR) $(RTL) macros/fakeregfile_128x64.v
+
+# The check must fail on a netlist whose first AND2x2 gate is an OR2x2.
+equiv_bad: $(BUILD)/final/osb.v
+	@mkdir -p $(REPORTS)
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(REPORTS)/and_to_or.v
+	! cmp -s $< $(REPORTS)/and_to_or.v
+	! EQUIV_NETLIST=$(REPORTS)/and_to_or.v EQUIV_NAME=bad \
+		$(EQUIV_RUN) $(BUILD) $(PLATFORM_DIR) $(RTL) macros/fakeregfile_128x64.v
+
+# The placed, stitched netlist against the RTL, as CI runs it.
+equiv_placed: $(BUILD)/place/place.odb
+	EQUIV_NETLIST=$(BUILD)/place/osb.v EQUIV_NAME=placed \
+		$(EQUIV_RUN) $(BUILD) $(PLATFORM_DIR) $(RTL) macros/fakeregfile_128x64.v
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the own
+# checks, each of which must also fail on its bad case. All of them run even when one fails.
+signoff: gds handoff
+	status=0; \
+	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so || status=1; \
+	$(MAKE) -k checks check_bad_clock_report check_bad_cells scan_sim_bad equiv_bad check_bad_floorplan check || status=1; \
+	exit $$status
+
 # PICTURE
 # OpenROAD draws it from the DEF, since it can't read the router's database.
 picture: $(BUILD)/picture/osb.png
@@ -130,3 +369,27 @@ check: $(BUILD)/place/place.odb
 check_bad_floorplan:
 	! CHECK_FLOORPLAN=tests/cases/bad_floorplan/osb.def CHECK_PLACED=tests/cases/bad_floorplan/osb.def \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# FOUR-STATE CHECK
+# From an all-X start, no control output may be unknown once both resets have been applied. The clock
+# gate takes the model of the scan simulation. The bad case removes the reset of the fill skid's head
+# valid flop in a copy of the RTL, and the check must fail on it.
+.PHONY: xcheck xcheck_bad
+
+XCHECK         = $(BUILD)/xcheck
+XCHECK_SOURCES = tests/xcheck/xcheck_tb.sv tests/scan/icg_model.v macros/fakeregfile_128x64.v
+
+xcheck:
+	@mkdir -p $(XCHECK)
+	$(SIM_RUN) xcheck_tb $(XCHECK_SOURCES) $(RTL) > $(XCHECK)/xcheck.log 2>&1 || \
+		{ tail -n 30 $(XCHECK)/xcheck.log; exit 1; }
+	@tail -n 1 $(XCHECK)/xcheck.log
+
+xcheck_bad:
+	@mkdir -p $(XCHECK)/bad_rtl
+	cp $(RTL) $(XCHECK)/bad_rtl/
+	sed -i "/head_valid <= 1'b0;/d" $(XCHECK)/bad_rtl/osb_fill.v
+	! cmp -s rtl/osb_fill.v $(XCHECK)/bad_rtl/osb_fill.v
+	! $(SIM_RUN) xcheck_tb $(XCHECK_SOURCES) $(addprefix $(XCHECK)/bad_rtl/,$(notdir $(RTL))) \
+		> $(XCHECK)/xcheck_bad.log 2>&1
+	grep -m 1 -E 'xcheck: (core cycle|ring_out_valid|ring packet)' $(XCHECK)/xcheck_bad.log

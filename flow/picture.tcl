@@ -1,8 +1,12 @@
 set build $::env(BUILD)
 set platform $::env(PLATFORM_DIR)
 set def $build/place/place.def
+set png $build/picture/osb.png
 if {[info exists ::env(PICTURE_DEF)]} {
     set def $::env(PICTURE_DEF)
+}
+if {[info exists ::env(PICTURE_PNG)]} {
+    set png $::env(PICTURE_PNG)
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -22,4 +26,4 @@ set block [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-save_image -area $area -width 640 $build/picture/osb.png
+save_image -area $area -width 640 $png

@@ -18,6 +18,17 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# CONSTRAINT CHECK
+# With the chains stitched every endpoint must be timed. An unconstrained endpoint, a loop, a
+# register with no clock or with several stops the flow here rather than at sign-off.
+sta::with_output_to_variable setup_report {
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
+if {[string trim $setup_report] ne ""} {
+    puts $setup_report
+    error "the constraints leave endpoints untimed"
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement

@@ -1,0 +1,106 @@
+set build $::env(BUILD)
+set platform $::env(PLATFORM_DIR)
+
+set out $build/eco
+file mkdir $out
+
+read_db $build/fill/fill.odb
+source flow/corners.tcl
+source flow/reports.tcl
+source flow/clocks.tcl
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# MISSES ON THE ROUTED DESIGN
+# Setup at SS, hold at both corners and the design rules, on extracted wires.
+proc count_misses {} {
+    read_extracted $::out
+    with_output_to_variable text {report_worst_slack -max -digits 3}
+    regexp {worst slack max (\S+)} $text -> setup
+    with_output_to_variable text {report_worst_slack -min -digits 3}
+    regexp {worst slack min (\S+)} $text -> hold
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set electrical [regexp -all -line {VIOLATED} $text]
+    list [expr {$setup < 0.0}] [expr {$hold < 0.0}] $electrical $setup $hold
+}
+lassign [count_misses] setup_miss hold_miss electrical setup hold
+set report [open $out/eco.rpt w]
+puts $report [format "before setup_ps %.1f hold_ps %.1f electrical %d" $setup $hold $electrical]
+
+# ECO ROUND
+# Only where something misses: the fillers come out, the repairs run on the extracted wires, and
+# the nets of new, resized or moved cells lose their wires and are routed again.
+if {$setup_miss || $hold_miss || $electrical} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    remove_fillers
+    global_route -start_incremental
+
+    # New cells' nets have no extracted parasitics, and a repair that times them without wire
+    # keeps adding cells, so the repairs work on the placement's estimate and the extraction
+    # after the route judges them.
+    estimate_parasitics -placement
+    if {$electrical} {
+        repair_design
+    }
+    if {$setup_miss} {
+        repair_timing -setup -setup_margin 2
+    }
+    if {$hold_miss} {
+        unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+        repair_timing -hold -hold_margin 2
+    }
+    detailed_placement
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER* $name]} {
+            continue
+        }
+        if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts $report "rerouted_nets [dict size $touched]"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc.rpt -verbose 1
+    set violations 0
+    if {[file exists $out/drc.rpt]} {
+        set drc [open $out/drc.rpt]
+        set violations [regexp -all {violation type:} [read $drc]]
+        close $drc
+    }
+    if {$violations > 0} {
+        error "the ECO route left $violations violations, listed in $out/drc.rpt"
+    }
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement -verbose
+} else {
+    puts $report "nothing misses: the routed design is kept as it is"
+}
+
+write_db $out/eco.odb
+write_def $out/eco.def
+
+lassign [count_misses] setup_miss hold_miss electrical setup hold
+puts $report [format "after setup_ps %.1f hold_ps %.1f electrical %d" $setup $hold $electrical]
+close $report
