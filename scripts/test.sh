@@ -1,0 +1,32 @@
+#!/bin/sh
+# The project's test: function checks, the flow through detailed placement with its floorplan and
+# scan check, equivalence of the placed netlist with the RTL, and the early sign-off run on it.
+set -eu
+THREADS=${THREADS:-8}
+BUILD=${TEST_BUILD:-build/test}
+mkdir -p build
+
+# FUNCTION
+# The testbench, coverage and mutants run beside the flow, on cores of their own.
+signoff run signoff/osb.toml --only lock,design,bench,coverage,mutants --out build/test-function -j 4 \
+    > build/test-function.log 2>&1 &
+function_job=$!
+
+# FLOW THROUGH PLACEMENT
+flow_status=0
+make place check BUILD=$BUILD THREADS=$THREADS || flow_status=$?
+make check_bad_floorplan THREADS=$THREADS || flow_status=$?
+
+function_status=0
+wait $function_job || function_status=$?
+cat build/test-function.log
+[ $function_status -eq 0 ] || { echo "TEST FAIL: function checks"; exit 1; }
+[ $flow_status -eq 0 ] || { echo "TEST FAIL: flow through placement"; exit 1; }
+
+# EQUIVALENCE OF THE PLACED NETLIST
+make equiv_placed BUILD=$BUILD THREADS=$THREADS
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUT
+signoff run signoff/osb.toml --early $BUILD/place/place.def --out build/test-early
+
+echo "TEST PASS"
