@@ -870,8 +870,9 @@ the budgets above include.
 Figures
 -------
 
-No run has been made yet. Each row names the run that will give its
-figure, and the table is completed from those runs.
+Measured figures are from run R10 (the RTL of commit 05f4f02, recorded in
+``runs/r10_final.rst``) and its whole sign-off run, unless a row names another
+source.
 
 .. list-table::
    :header-rows: 1
@@ -882,37 +883,42 @@ figure, and the table is completed from those runs.
      - Measured
    * - Placed cells
      - about 48,000
-     - to be measured (placement)
+     - 45,744 (sign-off placement), 36,326 synthesized
    * - Cell area after the scan swap, flops
      - 6,540 um\ :sup:`2`, about 6,000
-     - to be measured (first synthesis, then the frozen netlist)
+     - 5,626 um\ :sup:`2` (floorplan report), 7,000 registers
    * - Utilization
      - 48%
-     - to be measured (floorplan check script on the placed design)
+     - 48.0% at the floorplan, 53.2% routed
    * - Operand latency
      - 5 cycles, at most 6
-     - to be measured (testbench workload run, ``operand_latency_cycles``)
+     - 5 cycles (testbench ``workload``)
    * - Array port throughput
      - 512 bits per cycle
-     - to be measured (testbench workload run, ``array_bits_per_cycle``)
+     - 512 (testbench ``workload``)
    * - Setup slack at SS, hold slack at FF
      - not negative
-     - to be measured (sign-off timing on the routed design)
+     - +42.8 ps; +4.9 ps in func, -6.9 ps in shift (one path, open)
    * - Hold buffers at the macro inputs
      - at most 5 per input
-     - to be measured (fast-corner hold after the clock tree)
-   * - Macro clock advance at SS and FF
-     - about 60 ps at SS
-     - to be measured (clock tree report)
+     - 1,687 hold buffers in the whole design at the hold stage, not
+       counted per macro input
+   * - Macro clock advance at SS
+     - about 60 ps
+     - 27 to 76 ps (own clock report); five macros under 40 ps
+   * - Clock insertion and skew at SS
+     - none
+     - core_clk 266 ps mean, 36 ps skew; ring_clk 266 ps, 3 ps
    * - SLVT share
      - at most 28% of cells
-     - to be measured (own script on the routed design)
+     - 3.9%
    * - Scan chain lengths
      - within 10%
-     - to be measured (scan stitching, then the shift simulation)
+     - 874 to 875 flops in eight chains
    * - Power
      - 28 mW of macros plus logic
-     - to be measured (sign-off power on the workload)
+     - 92.2 mW at the typical corner on the workload, 76.6 mW in the
+       macros
    * - Static IR drop, VDD and VSS
      - at most 3%
-     - to be measured (sign-off ir)
+     - 2.52% (17.6 mV)

@@ -1,0 +1,134 @@
+Runs
+====
+
+Each run takes the RTL of its time from synthesis through the layout stages in ``build/osb``.
+Timing is in ps at SS for setup and at both corners for hold. Up to R04 the figures are from the
+global route's estimate, because the later reports of those runs were timed without wires (see
+R01). From R05 on they are on the extracted route. Area is the cell area with the macros, and
+DRC counts the router's violations at the end of detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 16 8 6 8 8 6 14
+
+   * - Run
+     - Commit or state
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - R01
+     - 875fed8 with the RTL of 23:21 in the work tree
+     - detailed route
+     - +3.7
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - not recorded
+   * - R02
+     - e496d20 with the RTL of 23:33 in the work tree
+     - antenna (fill failed)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+   * - R03
+     - e496d20 with the RTL of 23:39 in the work tree
+     - detailed route (180 violations)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 180
+     - not recorded
+   * - R04
+     - e496d20 with the RTL of 23:45 in the work tree
+     - detailed route
+     - +20.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - not recorded
+   * - R05
+     - RTL of 3195fb0
+     - GDS, whole sign-off run
+     - +19.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 8,896 um2, 54%
+   * - R07
+     - RTL of 3195fb0
+     - GDS, hand-off views
+     - +42.6
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,776 um2, 53%
+   * - R08
+     - RTL of 3195fb0
+     - GDS, hand-off views, sign-off timing
+     - +40.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 8,770 um2, 53%
+   * - R09
+     - RTL of 3195fb0
+     - final database
+     - +36.1
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 8,738 um2, 53%
+   * - R10
+     - RTL of 05f4f02
+     - GDS, hand-off views, whole sign-off run
+     - +32.1
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,728 um2, 53%
+   * - R11
+     - RTL of 05f4f02
+     - GDS (withdrawn)
+     - -27.3
+     - -27.3
+     - +7.5
+     - 0
+     - 0
+     - 8,741 um2, 53%
+
+R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
+routed stage. The tree's taps came out the same and so did the layout, so it has no record. The
+flow as it stands rebuilds R10's layout exactly (R12 gave the same DEF and netlist), and the
+whole sign-off runs were made on R05 and R10.
+
+Records
+-------
+
+.. toctree::
+   :maxdepth: 1
+
+   r01_first_route
+   r02_fill
+   r03_route_stops
+   r04_route_time
+   r05_whole_signoff
+   r07_shift_hold
+   r08_macro_branches
+   r09_ring_tree
+   r10_final
+   r11_shift_eco
