@@ -7,8 +7,9 @@ through it step by step, and its budgets were recomputed. The address map
 (both read modes touch each bank once), the 5-cycle operand latency, the I,
 Q and X stage budgets, the macro area and the pin counts per edge held. The
 first twelve rows below are the faults that could be shown, each with its
-failing case. The last six come from a second reading, made the same way
-once the port-level contract was written. The fixes are in the
+failing case. Rows 13 to 18 come from a second reading of the plan and the
+requirements, in which nothing was run. Row 19 was found while a protocol
+model's counterexample was turned into a testbench case. The fixes are in the
 *Specification* and in *Interface*. Later work that changes the
 architecture gets the same review, and its findings are added here.
 
