@@ -7,6 +7,10 @@ global route's estimate, because the later reports of those runs were timed with
 R01). From R05 on they are on the extracted route. Area is the cell area with the macros, and
 DRC counts the router's violations at the end of detailed routing.
 
+``signoff.csv`` is generated, not written by hand: ``signoff run
+signoff/osb.toml --record`` wrote it from the whole run on R10, and the
+sign-off's record check holds later runs to it.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 22 16 8 6 8 8 6 14
