@@ -136,3 +136,4 @@ Records
    r09_ring_tree
    r10_final
    r11_shift_eco
+   p01_ci_placement
