@@ -616,10 +616,13 @@ Floorplan
 The outline is a 3:2 rectangle, wider than high, sized for 48% utilization
 (cells and macros over the core) on the netlist after the scan swap. The
 swap adds 0.073 um\ :sup:`2` per flop (``SDFHx1`` against ``DFFHQNx1``),
-about 440 um\ :sup:`2` over roughly 6,000 flops. The core is sized after
-the swap to avoid starting placement near 50%. The outline is fixed at RTL
-freeze, from the cell area of the frozen netlist, and the table below gives
-the sizes from the current estimate.
+and an inverter where a flop's Q is replaced by the scan twin's QN. The
+core is sized after the swap to avoid starting placement near 50%.
+
+The RTL is frozen at commit 05f4f02, and the outline below is fixed from
+its netlist (floorplan report of run R10, repeated by every later run on the
+same RTL). The plan's estimate of 6,540 um\ :sup:`2` of cells came out
+5,626 um\ :sup:`2`, so the outline is smaller than first planned.
 
 .. list-table::
    :header-rows: 1
@@ -627,20 +630,23 @@ the sizes from the current estimate.
 
    * - Quantity
      - Value
-   * - Cells after the scan swap (estimate)
-     - 6,540 um\ :sup:`2`
+   * - Cells after the scan swap, with eight lockup latches
+     - 5,626 um\ :sup:`2`
    * - Macros, 8 x 8.36 x 33.6 um
      - 2,247 um\ :sup:`2`
-   * - Core needed, (6,540 + 2,247) / 0.48
-     - 18,307 um\ :sup:`2`
-   * - 3:2 core of that area
-     - 165.7 x 110.5 um
-   * - Core on the placement grid, 3,080 sites by 408 rows
-     - 166.32 x 110.16 um, 18,322 um\ :sup:`2`
+   * - Core needed, (5,626 + 2,247) / 0.48
+     - 16,402 um\ :sup:`2`
+   * - Core on the placement grid, 2,915 sites by 386 rows
+     - 157.41 x 104.22 um, 16,405 um\ :sup:`2`
    * - Utilization at the start
-     - 8,787 / 18,322 = 48.0%
+     - 7,873 / 16,405 = 48.0%
    * - Die, core plus 1.08 um (four rows) on each side
-     - 168.48 x 112.32 um, exactly 3:2
+     - **159.57 x 106.38 um, 16,975 um**\ :sup:`2`, exactly 3:2
+
+The floorplan stage derives the outline from the netlist, and it stops when
+the result differs from the frozen outline. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and one that moves
+the outline also needs the hand-off views to be issued again.
 
 The units are placed along the data flow:
 
@@ -679,7 +685,7 @@ along the 33.6 um macro side this needs 11.7 um. We give each channel at
 least 14 um of rows, plus a keep-out beside each macro, to leave room for
 the wires that turn into the macro pins.
 
-Two macro rows take 67.2 um of the 110.16 um core height, leaving 43.0 um
+Two macro rows take 67.2 um of the 104.22 um core height, leaving 37.0 um
 for the north band, the crossbar channel and the south band. Two pairs with
 14 um channels take 61.4 um of each row before keep-outs. The rest of the
 width goes to the west block and the spacing between pairs.
@@ -711,9 +717,9 @@ width goes to the west block and the spacing between pairs.
      -
 
 The south edge sets the pin layers. Its 1,122 pins split over M5 and M7 put
-561 pins on each layer along 168.48 um, one every 0.30 um, which is about
-every sixth M5 track and every fifth M7 track. The north edge has one pin
-every 0.43 um per layer. M7 pins are placed clear of the M7 power straps.
+561 pins on each layer along 159.57 um, one every 0.28 um, which is about
+every sixth M5 track and every fourth M7 track. The north edge has one pin
+every 0.40 um per layer. M7 pins are placed clear of the M7 power straps.
 
 Power grid
 ----------

@@ -65,6 +65,16 @@ set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$width - $margin}]
 set core_y1 [expr {$height - $margin}]
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze, so a netlist that asks for another one stops here.
+set frozen_width 159.57
+set frozen_height 106.38
+if {abs($width - $frozen_width) > 0.001 || abs($height - $frozen_height) > 0.001} {
+    error [format "the netlist asks for a %.2f x %.2f um die, not the frozen %.2f x %.2f um" \
+        $width $height $frozen_width $frozen_height]
+}
+
 initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
