@@ -43,38 +43,6 @@ proc clock_mean_arrival {clock corner} {
     expr {$total / $count}
 }
 
-# Nets of the clock's tree ahead of any clock gate, each as {net arrival x y}: the arrival at the
-# output of its driver and the driver's place in database units.
-proc clock_tap_nets {clock corner} {
-    set block [ord::get_db_block]
-    set port [$block findBTerm [get_full_name [get_ports [get_property [get_clocks $clock] sources]]]]
-    set todo [list [$port getNet]]
-    set taps {}
-    while {[llength $todo]} {
-        set net [lindex $todo end]
-        set todo [lrange $todo 0 end-1]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set output [$inst findITerm Y]
-            set arrival [clock_arrival [get_pins [$inst getName]/Y] $clock $corner]
-            if {$arrival eq ""} {
-                continue
-            }
-            set box [$inst getBBox]
-            lappend taps [list [$output getNet] $arrival [expr {([$box xMin] + [$box xMax]) / 2}] \
-                [expr {([$box yMin] + [$box yMax]) / 2}]]
-            lappend todo [$output getNet]
-        }
-    }
-    return $taps
-}
-
 # CLOCK REPORT
 # For each clock and corner the spread of arrivals at the registers, and for each register file
 # how far its clock comes ahead of the core_clk register mean.

@@ -207,65 +207,92 @@ for {set index 0} {$index < $delay_cells} {incr index} {
 }
 
 # MACRO BRANCH
-# Each macro gets a BUFx12 in its pair channel, beside its clock pins (50 fF for the two), fed from
-# a net of the tree near it. The nets whose arrival promises a macro clock about 60 ps ahead of the
-# register mean at the slow corner are tried in turn, and the one that comes nearest by the timer
-# is kept, a short tap preferred to a long one. The first try calibrates the promise. Taps on the
-# upper levels load the tree and move the register mean later, so a second pass aims again at the
-# new mean wherever a macro has come more than 10 ps off.
-set advance 60.0
-set local_delay 30.0
-set taps [clock_tap_nets core_clk slow]
+# The register files are clocked from a root of their own beside the core_clk pin, so that their
+# clock comes about 60 ps ahead of the flops that drive them. The macro root drives a BUFx12 in
+# each pair channel, and that one a chain of BUFx4 stages for each macro of the pair, whose
+# length sets the macro's arrival, ending in a BUFx12 beside the macro's clock pins (50 fF for
+# the two). Taps on the tree itself loaded its upper levels and moved the register mean by 25 to
+# 30 ps, and the late ones high in the tree came out 15 to 25 ps later than aimed once routed. One
+# net from the macro root to all eight chains put 50 ps of wire ahead of them, which grew as the
+# chains were added.
+#
+# The branches are aimed 70 ps ahead on the placement's estimate, because the registers' mean came
+# 19 to 20 ps earlier on the extracted route than here, and a branch of cells about 5 ps.
+set advance 70.0
+set stage_delay 25.0
+set max_stages 9
 
-proc tap_macro {inst buffer target report} {
-    global taps local_delay dbu
-    set box [$buffer getBBox]
-    set x [$box xMin]
-    set y [$box yMin]
+set port_net [[$block findBTerm core_clk] getNet]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set macro_root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] macro_clock_root]
+set macro_root_net [odb::dbNet_create $block macro_clock_root_net]
+$macro_root_net setSigType CLOCK
+[$macro_root findITerm A] connect $port_net
+[$macro_root findITerm Y] connect $macro_root_net
+$macro_root setLocation [expr {[$port_box xMax] + int(2.0 * $dbu)}] [expr {[$port_box yMin] + int(1.08 * $dbu)}]
+$macro_root setPlacementStatus PLACED
 
-    # About 0.8 ps/um of M5 with a buffer at its end
-    set candidates {}
-    foreach tap $taps {
-        lassign $tap tap_net arrival tx ty
-        set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
-        if {$distance <= 110.0} {
-            lappend candidates [list $tap_net [expr {$arrival + $local_delay + 0.8 * $distance}] $distance]
+# Rebuilds the stages between the macro root and a macro's buffer, and returns the macro's arrival.
+proc set_branch {inst buffer stages} {
+    global block db dbu pair_nets
+    set name [$buffer getName]
+    foreach old [$block getInsts] {
+        if {[string match ${name}_stage_* [$old getName]]} {
+            set net [[$old findITerm Y] getNet]
+            odb::dbInst_destroy $old
+            odb::dbNet_destroy $net
         }
-    }
-    if {![llength $candidates]} {
-        error "no net of the core_clk tree lies within 110 um of [$inst getName]"
     }
     set input [$buffer findITerm A]
-    set best ""
-    set best_error 1e9
-    set best_arrival 0
-    set offset ""
-    for {set trial 0} {$trial < 6 && [llength $candidates]} {incr trial} {
-        set ranked [lsort -real -index 3 [lmap candidate $candidates {
-            list {*}$candidate [expr {abs([lindex $candidate 1] + ($offset eq "" ? 0 : $offset) - $target) + 0.1 * [lindex $candidate 2]}]
-        }]]
-        set candidate [lindex $ranked 0]
-        set candidates [lmap other [lrange $ranked 1 end] {lrange $other 0 2}]
-        set tap_net [lindex $candidate 0]
-        $input disconnect
-        $input connect $tap_net
-        estimate_parasitics -placement
-        set arrival [clock_arrival [get_pins [$inst getName]/rclk] core_clk slow]
-        puts $report [format "  try %s distance_um %.1f expected_ps %.1f arrival_ps %s" [$tap_net getName] \
-            [lindex $candidate 2] [lindex $candidate 1] $arrival]
-        if {$offset eq "" && $arrival ne ""} {
-            set offset [expr {$arrival - [lindex $candidate 1]}]
+    $input disconnect
+    set driven [dict get $pair_nets [$buffer getName]]
+    set box [$buffer getBBox]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set cell [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${name}_stage_$stage]
+        set net [odb::dbNet_create $block ${name}_stage_${stage}_net]
+        $net setSigType CLOCK
+        [$cell findITerm A] connect $driven
+        [$cell findITerm Y] connect $net
+        $cell setLocation [$box xMin] [expr {[$box yMin] + ($stage + 1) * int(0.27 * $dbu)}]
+        $cell setPlacementStatus PLACED
+        set driven $net
+    }
+    $input connect $driven
+    estimate_parasitics -placement
+    set arrival [clock_arrival [get_pins [$inst getName]/rclk] core_clk slow]
+    if {$arrival eq ""} {
+        error "core_clk does not reach [$inst getName] through its branch"
+    }
+    return $arrival
+}
+
+# Tries the stage count that the last stage delay promises and its neighbours, and keeps the nearest.
+proc aim_macro {inst buffer target report} {
+    global stage_delay max_stages
+    set bare [set_branch $inst $buffer 0]
+    set stages [expr {max(0, min($max_stages, round(($target - $bare) / $stage_delay)))}]
+    set tried [dict create 0 $bare]
+    while {![dict exists $tried $stages]} {
+        set arrival [set_branch $inst $buffer $stages]
+        dict set tried $stages $arrival
+        if {$stages > 0} {
+            set stage_delay [expr {($arrival - $bare) / $stages}]
         }
-        if {$arrival ne "" && abs($arrival - $target) < $best_error} {
-            set best_error [expr {abs($arrival - $target)}]
-            set best $tap_net
-            set best_arrival $arrival
+        if {$arrival < $target - $stage_delay / 2.0 && $stages < $max_stages} {
+            incr stages
+        } elseif {$arrival > $target + $stage_delay / 2.0 && $stages > 0} {
+            incr stages -1
         }
     }
-    $input disconnect
-    $input connect $best
-    puts $report [format "%s %s tap %s buffer %s arrival_ps %.1f" [$inst getName] [$inst getOrient] \
-        [$best getName] [$buffer getName] $best_arrival]
+    set best 0
+    dict for {count arrival} $tried {
+        if {abs($arrival - $target) < abs([dict get $tried $best] - $target)} {
+            set best $count
+        }
+    }
+    set arrival [set_branch $inst $buffer $best]
+    puts $report [format "%s %s bare_ps %.1f stages %d buffer %s arrival_ps %.1f" [$inst getName] \
+        [$inst getOrient] $bare $best [$buffer getName] $arrival]
 }
 
 set report [open $out/macro_clock.rpt w]
@@ -279,7 +306,8 @@ foreach inst [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
     } else {
         set x [expr {[$box xMin] - $keepout - int(0.6 * $dbu)}]
     }
-    set name "macro_clock_[regsub -all {[^0-9]} [$inst getName] {}]"
+    set bank [regsub -all {[^0-9]} [$inst getName] {}]
+    set name "macro_clock_$bank"
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -289,9 +317,32 @@ foreach inst [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
     }
     $buffer setLocation $x [$pin_box yMin]
     $buffer setPlacementStatus PLACED
-    lappend branches [list $inst $buffer]
+    lappend branches [list $inst $buffer $bank]
+}
+set branches [lsort -integer -index 2 $branches]
+
+# Banks 2k and 2k+1 share a pair channel, and their driver stands between their buffers.
+set pair_nets {}
+foreach {west east} $branches {
+    set west_buffer [lindex $west 1]
+    set east_buffer [lindex $east 1]
+    set pair [expr {[lindex $west 2] / 2}]
+    set driver [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] macro_clock_pair_$pair]
+    set net [odb::dbNet_create $block macro_clock_pair_${pair}_net]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $macro_root_net
+    [$driver findITerm Y] connect $net
+    set west_box [$west_buffer getBBox]
+    set east_box [$east_buffer getBBox]
+    $driver setLocation [expr {([$west_box xMin] + [$east_box xMin]) / 2}] \
+        [expr {[$west_box yMin] - int(2.16 * $dbu)}]
+    $driver setPlacementStatus PLACED
+    dict set pair_nets [$west_buffer getName] $net
+    dict set pair_nets [$east_buffer getName] $net
 }
 
+# The second pass aims again wherever a macro has come more than 8 ps off, since the chain of its
+# neighbour loads the pair's driver.
 for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
     set mean [clock_mean_arrival core_clk slow]
@@ -301,11 +352,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         lassign $branch inst buffer
         if {$pass > 1} {
             set arrival [clock_arrival [get_pins [$inst getName]/rclk] core_clk slow]
-            if {$arrival ne "" && abs($arrival - $target) <= 10.0} {
+            if {$arrival ne "" && abs($arrival - $target) <= 8.0} {
                 continue
             }
         }
-        tap_macro $inst $buffer $target $report
+        aim_macro $inst $buffer $target $report
     }
 }
 close $report
