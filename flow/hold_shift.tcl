@@ -18,7 +18,33 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cells_before [llength [get_cells *]]
+foreach cell [get_cells *] {
+    set before([get_name $cell]) 1
+}
+
+# SCAN INPUTS
+# The chains' first registers get 25 ps more, because on the extracted route the core registers
+# that the scan_in budget counts from came about 20 ps earlier than here, while a ring register
+# behind the delay cells at its root did not. The port buffers are held, so that the repair adds
+# delay cells rather than resizing them.
+set reference [at_mean_arrival core_clk]
+set_input_delay {*}$reference -min -25 [get_ports scan_in*]
+set port_buffers {}
+foreach port [get_ports scan_in*] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        lappend port_buffers [get_cells -of_objects $pin]
+    }
+}
+set_dont_touch $port_buffers
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+unset_dont_touch $port_buffers
+
+# The repairs at global route time func alone, and they resized the delay cells added here into
+# fast buffers (an HB4xp67 on scan_in[6] became a BUFx3 in SLVT), so these cells are held.
+set added [lmap cell [get_cells *] {expr {[info exists before([get_name $cell])] ? [continue] : $cell}}]
+if {[llength $added]} {
+    set_dont_touch $added
+}
 detailed_placement
 check_placement -verbose
 
