@@ -29,11 +29,17 @@ proc count_misses {} {
 lassign [count_misses] setup_miss hold_miss electrical setup hold
 set report [open $out/eco.rpt w]
 puts $report [format "before setup_ps %.1f hold_ps %.1f electrical %d" $setup $hold $electrical]
+if {!$setup_miss && !$hold_miss && !$electrical} {
+    puts $report "nothing misses: the routed design is kept as it is"
+}
 
-# ECO ROUND
+# ECO ROUNDS
 # Only where something misses: the fillers come out, the repairs run on the extracted wires, and
-# the nets of new, resized or moved cells lose their wires and are routed again.
-if {$setup_miss || $hold_miss || $electrical} {
+# the nets of new, resized or moved cells lose their wires and are routed again. A round can leave
+# a new miss on a rerouted net, so up to three are run.
+set round 0
+while {($setup_miss || $hold_miss || $electrical) && $round < 3} {
+    incr round
     set places {}
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -79,7 +85,7 @@ if {$setup_miss || $hold_miss || $electrical} {
             odb::dbWire_destroy $wire
         }
     }
-    puts $report "rerouted_nets [dict size $touched]"
+    puts $report "round $round rerouted_nets [dict size $touched]"
     global_route -end_incremental
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc.rpt -verbose 1
     set violations 0
@@ -94,13 +100,13 @@ if {$setup_miss || $hold_miss || $electrical} {
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement -verbose
-} else {
-    puts $report "nothing misses: the routed design is kept as it is"
+
+    lassign [count_misses] setup_miss hold_miss electrical setup hold
+    puts $report [format "round %d setup_ps %.1f hold_ps %.1f electrical %d" $round $setup $hold $electrical]
 }
 
 write_db $out/eco.odb
 write_def $out/eco.def
 
-lassign [count_misses] setup_miss hold_miss electrical setup hold
 puts $report [format "after setup_ps %.1f hold_ps %.1f electrical %d" $setup $hold $electrical]
 close $report
