@@ -114,11 +114,48 @@ sign-off's record check holds later runs to it.
      - 0
      - 0
      - 8,741 um2, 53%
+   * - R12
+     - RTL of 05f4f02, macro taps with stages
+     - GDS
+     - +38.7
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - 8,749 um2, 53%
+   * - R13
+     - RTL of 05f4f02, macro root on one net
+     - GDS
+     - +26.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 8,724 um2, 53%
+   * - R14
+     - RTL of 05f4f02, pair drivers (2116b44)
+     - GDS, sign-off timing
+     - +21.6
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 8,728 um2, 53%
+   * - R15
+     - RTL of 05f4f02, shift cells held (1947449)
+     - GDS, sign-off timing
+     - +7.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,749 um2, 53%
 
 R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
-routed stage. The tree's taps came out the same and so did the layout, so it has no record. The
-flow as it stands rebuilds R10's layout exactly (R12 gave the same DEF and netlist), and the
-whole sign-off runs were made on R05 and R10.
+routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
+the scripts of R10, a rebuild from synthesis gave the same DEF and netlist as R10, so the flow
+repeats at a fixed thread count. Whole sign-off runs were made on R05 and R10. R12 to R15 started
+from R10's placement, since only the stages from the clock tree on had changed.
 
 Records
 -------
@@ -136,4 +173,8 @@ Records
    r09_ring_tree
    r10_final
    r11_shift_eco
+   r12_macro_stages
+   r13_macro_root
+   r14_macro_pairs
+   r15_shift_hold
    p01_ci_placement
