@@ -340,9 +340,12 @@ equiv_placed: $(BUILD)/place/place.odb
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the own
 # checks, each of which must also fail on its bad case. All of them run even when one fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: gds handoff
 	status=0; \
-	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so || status=1; \
+	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check_bad_clock_report check_bad_cells scan_sim_bad equiv_bad check_bad_floorplan check || status=1; \
 	exit $$status
 
