@@ -34,7 +34,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=random +seed=1", "+test=kloop", "+test=drain", "+test=core_reset",
                  "+test=ring_reset", "+test=ring", "+test=contract", "+test=bf16", "+test=review",
-                 "+test=protocol"]
+                 "+test=protocol", "+test=contract_bound"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/osb_ref_pkg.sv",

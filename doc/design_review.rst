@@ -9,7 +9,8 @@ Q and X stage budgets, the macro area and the pin counts per edge held. The
 first twelve rows below are the faults that could be shown, each with its
 failing case. Rows 13 to 18 come from a second reading of the plan and the
 requirements, in which nothing was run. Row 19 was found while a protocol
-model's counterexample was turned into a testbench case. The fixes are in the
+model's counterexample was turned into a testbench case, and row 20 by the
+testbench run at row 19's bound. The fixes are in the
 *Specification* and in *Interface*. Later work that changes the
 architecture gets the same review, and its findings are added here.
 
@@ -173,6 +174,26 @@ architecture gets the same review, and its findings are added here.
        none, with no ``STATUS`` bit set.
      - high
      - The dispatch contract counts a hold that an operation ends itself
-       as still held for that operation. No RTL change.
-     - Open: no bench run at the bound of the corrected contract yet, and
-       the models' hold limit of 1 cannot show it
+       as still held for that operation. No RTL change. Row 20 found this
+       not to be enough.
+     - Bench ``contract_bound`` with ``+old_contract=1`` (not a listed run)
+   * - 20
+     - Found by the first bench run at the bound of row 19's contract. With
+       26 tiles held, five fills for later STAGEs take five of the six
+       entries without a hold before two STAGEs are sent. The first STAGE's
+       D takes the last allocatable entry, and the head waits for ever with
+       no ``STATUS`` bit. No reserve in the table can prevent it, because
+       the fills finish before the STAGEs are sent.
+     - high
+     - The dispatch contract counts fills as well: an entry taken by a fill
+       counts from its first beat until its STAGE's first operand beat, and
+       a hold ended by an operation behind the head keeps counting for
+       fills until the STAGEs and WRITEBACKs sent before it have streamed.
+       No RTL change. The argument is in the *Specification*, section
+       "Contracts". A dispatcher that keeps this count can have to wait for
+       a RELEASE's STAGEs before a fill, which *Interface* does not yet
+       advise on.
+     - Bench ``contract_bound`` (at the bound) and the bench's contract
+       check in every run. The allocation-corner cases of ``protocol`` and
+       ``review`` run with the check off, because they need a fuller table
+       than the contract allows

@@ -426,12 +426,21 @@ find no entry for its fills or its D and wait until a core reset.
 
 - Fills arrive in the order of the operations that consume them, one fill
   for each distinct tag with ``fill`` set in an operation.
-- Held copies never exceed 28, counting each STAGE's D from the moment the
-  STAGE is sent. A hold that an operation ends itself, by a read without
-  ``reuse`` or by its D superseding a held copy, still counts for that
-  operation and stops counting for the operations sent after it. Four
-  entries then remain for fills in flight and one for the D of the operation
-  at the head, so the head can always get its fills and its D.
+- The sender keeps a count of entries, checked when it sends an operation
+  and when it sends the first beat of a fill, and the count never exceeds 28.
+  A held copy counts from the moment the operation that sets its hold is
+  sent (a STAGE's D, or a source or WRITEBACK with ``reuse``). A fill counts
+  from its first beat until the first operand beat of the STAGE that
+  consumes it appears on the array port. An entry counted both ways counts
+  once.
+- A hold that an operation ends (a read or WRITEBACK without ``reuse``, a D
+  or a consumed fill superseding a held copy, RELEASE or RELEASE_ALL) still
+  counts when that operation is sent. It no longer counts for the operations
+  sent after it. For the first beat of a fill it counts until every STAGE
+  and every WRITEBACK sent before the operation that ends it has sent its
+  first beat.
+- Within these rules the operation at the head of the pipeline always gets
+  its fills and its D (see *Specification*, section "Contracts").
 - A source with ``fill`` clear names a held copy.
 - Every fill sends all four rows.
 

@@ -462,22 +462,40 @@ Contracts
 ~~~~~~~~~
 
 The dispatch and array contracts are stated in *Interface*, sections
-"Dispatch contract" and "Array contract". The 28-entry hold limit is what
-lets the head operation finish. Counting each STAGE's D from the moment it
-is sent, and counting a hold that the head ends itself as still held for
-the head, at most 27 entries are held while the head's D is not yet
-allocated. At least five entries are then without a hold. One is kept for
-that D and four take fills, of which the head needs at most three. Any of
-them that is not free holds a fill for the head, or belongs to an operation
-already past L. The reads of those operations don't wait on anything, and
-their entries become allocatable when the reads end.
+"Dispatch contract" and "Array contract". The 28-entry count is what lets
+the head operation H, the oldest one that has not left L, finish. While H
+waits, the holds in the table are those left by the operations ahead of it,
+including the ones that H or later operations will end, because holds change
+only when an operation leaves L. Every FILLING or FRESH entry belongs to H
+or to an operation after it, so its STAGE has not streamed and it still
+counts. Take the later of two moments: the send of H and the first beat of
+the newest fill now in the table. If it is the send of H, the count then
+held every one of those holds (an operation that ends one is H or behind
+it), H's D and every fill now in the table. If it is the fill's first beat,
+H had been sent and no STAGE or WRITEBACK from H on has streamed, so the
+count held the same, except the holds that H ends itself, at most four (one
+per source and one for D). Either way the held entries and the fill entries
+number at most 27 + 4 = 31, and at least one entry is neither held nor
+taken by a fill.
 
-The testbench found that the earlier form of the contract, in which a hold
-that the head ends itself stopped counting as soon as the head was sent,
-lets the head wait for ever: 28 copies held with the head's D, four fills
-for later operations in the other entries, and no entry left for that D.
-The protocol models, with a hold limit of 1, are too small to show it, and
-the testbench has no run at the bound of the corrected contract yet.
+Such an entry becomes allocatable without H: the reads of operations past L
+end, superseded copies free themselves, and a released tile that still owes
+results turns RESIDENT at beat 7. No hold is set while H waits, and a new
+fill counts before it takes an entry, so the bound holds at every cycle of
+the wait. H's D then finds an entry, and a fill of H, which counts as well,
+finds the two that it needs. The held entries alone never exceed 28, because
+they are those counted at the send of the last operation to leave L, so a
+fill within the contract is never dropped.
+
+The testbench found that the contract of design review row 19, which
+counted holds and Ds but not fills, still lets the head wait for ever. With
+26 tiles held, five fills for later STAGEs take five of the six entries
+without a hold before two STAGEs arrive. The first STAGE's D takes the last
+allocatable entry, and the head finds none, with no ``STATUS`` bit set. No
+reserve in the table can prevent it, because the fills finish before the
+STAGEs are sent. Counting fills closes this. The rule for a hold ended by an
+operation behind the head is needed as well: a RELEASE_ALL sent behind the
+head would otherwise free the count for fills while its holds still stand.
 
 The array contract requires the array and the register file's port logic
 to be reset with the core, or drained before ``rst_n`` rises. After a core

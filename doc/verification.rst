@@ -26,6 +26,19 @@ the falling edge. Each run ends by reading ``STATUS``, the counters,
 a run that makes no progress, and the last line of a passing run is
 ``BENCH PASS``.
 
+Every run keeps to the dispatch contract. The bench keeps the contract's
+count from what it sends and from the first beats it sees on the array and
+writeback ports, and a send that takes the count past 28 fails the run
+(``dispatch contract: ... makes the count 29, more than 28``). The drivers
+hold back an operation or the first beat of a fill until it fits. An
+operation also waits until the fills still owed to it and to the operations
+before it would fit, and a fill that runs ahead leaves room for the
+operations before its STAGE. Without these two waits a fill can find no room
+while its STAGE waits in the lookup. Steps that go past the contract on
+purpose turn the check off: the reported breaches of the ``contract`` run,
+the hold breach of the ``protocol`` run and the allocation corners noted
+below.
+
 Two checks hold in every run. A missing source must carry the STAGE's
 ``in_format`` on ``op_format``. Once 16 ring cycles have passed since the node
 took a request, every empty slot must carry its response. The four-phase
@@ -103,7 +116,8 @@ Runs
        each from a core reset. Apart from the first half of the first case,
        each holds 25 to 29 tiles before its sequence, which puts the table
        at the hold limit. ``OCCUPANCY`` is read while STAGEs stream and while
-       a STAGE waits for a tile's last result, and must show exactly 28 held.
+       a STAGE waits for a tile's last result, and must show exactly 26 held,
+       which with the fills in flight is the contract's 28.
        The hold breach is not required to finish, and ends with a core reset
        and a STAGE after it. The one-free, fill-takes-old-copy and
        writeback-refill cases are swept over nine steps that move the fill's
@@ -111,6 +125,18 @@ Runs
        operation, each step from a fresh table. The WRITEBACK may send the
        fragment or report ``WRITEBACK_MISSING``, and both must occur over its
        sweep
+   * - ``contract_bound``
+     - The failing case of design review row 19 at the bound of the
+       dispatch contract, from a core reset. Tiles are held and the
+       fragment they were made from is not. The fills of two later STAGEs
+       take their entries first, then two STAGEs that need no fill are
+       taken. The second, the head, reads a held tile without ``reuse``,
+       which still counts for it. A RELEASE ahead of each later STAGE keeps
+       them within the contract. With four fills ahead 22 tiles are held,
+       with five 21, so the count is exactly 28 at every send. The head's D
+       must be given an entry within 400 cycles of the fills taking theirs,
+       every beat and every tile written back must match the model,
+       ``STATUS`` must read zero and the counters must match
 
 The review run first writes all 32 entries with data, so that the
 byte-enable and BF16 cases land on old contents whichever entry the block
@@ -124,6 +150,40 @@ entries one edge after they are taken at the port, so offset 0 puts them on
 one edge, and the window of four cycles either way leaves room for a
 pipeline that is a cycle or two longer. The fourth case keeps 28 held with
 a RELEASE ahead of each of the two later STAGEs.
+
+Four protocol cases were moved inside the contract, which now counts
+fills: ``supersede_hold`` holds 26 tiles, ``release_order`` 26,
+``hold_at_leave`` 25 and ``reserve`` 21, with the expected ``OCCUPANCY``
+lowered to match. The ``reserve`` case therefore no longer brings the table
+to its last allocatable entry. The ``one_free``, ``dest_takes_old_copy``,
+``fill_takes_old_copy`` and ``writeback_refill`` sweeps and two cases of the
+``review`` run (six fills ahead with 26 held, and the WRITEBACK of a
+replaced tile) need a table fuller than the contract allows, because they
+check which entry the allocation rules give. They run as before with the
+contract check off.
+
+The ``contract_bound`` run with ``+old_contract=1``, which is not a listed
+run, holds 26 tiles as the contract of design review row 19 allowed, and
+the drivers do not wait for the count. The contract check fails at the
+third fill of the four-fill case:
+
+.. code-block:: text
+
+   BENCH FAIL test contract_bound cycle 362 time 329000: dispatch contract:
+   the first beat of the fill of tag 152 makes the count 29, more than 28
+
+With ``+old_contract=1 +contract_check=0`` the four-fill case passes and
+the five-fill case hangs. The five fills take five of the six entries
+without a hold, the first STAGE's D takes the last allocatable one, and the
+head waits for ever with no ``STATUS`` bit:
+
+.. code-block:: text
+
+   BENCH FAIL test contract_bound cycle 1685 time 1531000: contract_bound,
+   five fills ahead: the head STAGE got no entry for its D in 400 cycles,
+   with 27 held, 32 entries in use and STATUS 00000000; contract count 32
+   for operations, 33 for fills, fill_valid 0 fill_ready 1; STAGE serial 64
+   waits for beat 0 (2 STAGEs expected)
 
 The ports never show the core cycle in which a ring access is made, so the
 ``STATUS`` case is checked against a read. The bench sends a read and then a

@@ -593,6 +593,101 @@ package osb_ref_pkg;
         status[ST_FILL_SHORT] = 1;
     endfunction
 
+    // HOLDS AN OPERATION WOULD ADD
+    // Copies that the operation would hold and that are not held now, without changing the model. A STAGE's D is
+    // returned as the count, because its copy does not exist yet.
+    function osb_fill pending_fill(logic [11:0] tag);
+      foreach (pending_fills[k])
+        if (pending_fills[k].tag == tag && !pending_fills[k].dropped)
+          return pending_fills[k];
+      return null;
+    endfunction
+
+    function int added_holds(logic [63:0] word, ref osb_copy added [$], output int ended);
+      logic [1:0]  format_field;
+      logic [11:0] d_tag;
+      source_t     source [3];
+      bit          present [3];
+      added.delete();
+      ended = 0;
+      case (int'(word[63:61]))
+        OP_STAGE: begin
+          format_field = word[60:59];
+          if (format_field == 2'd3)
+            return 0;
+          d_tag = word[56:45];
+          if (newest.exists(int'(d_tag)))
+            ended += newest[int'(d_tag)].held;
+          source[0] = word[14:0];
+          source[1] = word[29:15];
+          source[2] = word[44:30];
+          present[0] = 1;
+          present[1] = 1;
+          present[2] = word[58];
+          for (int i = 0; i < 3; i++) begin
+            bit first;
+            bit fill_any;
+            bit reuse_any;
+            osb_copy bound;
+            osb_fill fill;
+            if (!present[i])
+              continue;
+            first = 1;
+            for (int j = 0; j < i; j++)
+              if (present[j] && source[j].tag == source[i].tag)
+                first = 0;
+            if (!first || source[i].tag == d_tag)
+              continue;
+            fill_any = 0;
+            reuse_any = 0;
+            for (int j = i; j < 3; j++)
+              if (present[j] && source[j].tag == source[i].tag) begin
+                fill_any |= source[j].fill;
+                reuse_any |= source[j].reuse;
+              end
+            bound = null;
+            if (fill_any) begin
+              fill = pending_fill(source[i].tag);
+              if (fill != null)
+                bound = fill.copy;
+              if (newest.exists(int'(source[i].tag)))
+                ended += newest[int'(source[i].tag)].held;
+            end else if (newest.exists(int'(source[i].tag))) begin
+              bound = newest[int'(source[i].tag)];
+              if (!reuse_any)
+                ended += bound.held;
+            end
+            // Nested, because the simulator does not stop a && before a null handle.
+            if (bound != null)
+              if (reuse_any && !bound.held)
+                added.push_back(bound);
+          end
+          return 1;
+        end
+        OP_WRITEBACK: begin
+          d_tag = word[11:0];
+          if (word[60] && newest.exists(int'(d_tag)))
+            if (!newest[int'(d_tag)].held)
+              added.push_back(newest[int'(d_tag)]);
+          if (!word[60] && newest.exists(int'(d_tag)))
+            ended += newest[int'(d_tag)].held;
+          return 0;
+        end
+        OP_RELEASE: begin
+          d_tag = word[11:0];
+          if (newest.exists(int'(d_tag)))
+            ended += newest[int'(d_tag)].held;
+          return 0;
+        end
+        OP_RELEASE_ALL: begin
+          ended = held_count();
+          return 0;
+        end
+        default:
+          return 0;
+      endcase
+    endfunction
+
     // DECODED OPERATIONS
     function osb_accept accept(osb_op op, longint cycle);
       osb_accept result;
@@ -1076,9 +1171,10 @@ package osb_ref_pkg;
           s[i] = src(frags[pick], 1, rng.chance(50), 0);
           done = 1;
         end
-        if (!done)
+        if (!done) begin
           reuse = rng.chance(35);
           s[i] = src(fresh_tag(), reuse, rng.chance(50), 1);
+        end
         for (int j = 0; j < i; j++)
           if (s[j].tag == s[i].tag) begin
             s[i].fill = s[j].fill;

@@ -123,6 +123,9 @@ module osb_tb;
   bit check_dest = 0;
   int wb_wait_limit = 0;                // cycles from WRITEBACK to its first beat; 0 leaves it unchecked
   int wb_wait_worst = 0;
+  bit contract_sender = 1;              // the drivers keep to the dispatch contract
+  bit contract_checked = 1;             // a send past the contract's count fails the run
+  bit beyond_contract = 0;              // a step past the contract on purpose: a reported breach or an allocation corner
   int fill_stalls = 0;                  // cycles with a fill beat offered and not taken
   int fill_stall_run = 0;
   int fill_stall_limit = 0;             // consecutive cycles a fill beat may wait at the port; 0 leaves it unchecked
@@ -303,9 +306,13 @@ module osb_tb;
   function automatic string waiting_for();
     string text;
     text = "";
+    if (contract_waiting)
+      text = "the drivers hold back a send for the dispatch contract; ";
+    text = {text, $sformatf("contract count %0d for operations, %0d for fills, fill_valid %b fill_ready %b; ",
+                            contract_count(0, null, null), contract_count(1, null, null), fill_valid, fill_ready)};
     if (stage_queue.size() > 0)
-      text = $sformatf("STAGE serial %0d waits for beat %0d (%0d STAGEs expected)", stage_queue[0].serial,
-                       stage_queue[0].beats_seen, stage_queue.size());
+      text = {text, $sformatf("STAGE serial %0d waits for beat %0d (%0d STAGEs expected)", stage_queue[0].serial,
+                              stage_queue[0].beats_seen, stage_queue.size())};
     if (wb_queue.size() > 0)
       text = {text, $sformatf(" WRITEBACK serial %0d of %s waits for row %0d (%0d expected)", wb_queue[0].serial,
                               wb_queue[0].tile.name(), wb_queue[0].beats_seen, wb_queue.size())};
@@ -337,6 +344,114 @@ module osb_tb;
     wb_sampled();
   endfunction
 
+  // DISPATCH CONTRACT
+  // Copies counted toward the contract's 28. A fill counts from its first beat until the first operand beat of
+  // its STAGE. A hold that an operation ends counts for that operation, and for fills until every STAGE and
+  // WRITEBACK sent before that operation has sent its first beat.
+  osb_fill counted_fills [$];
+  osb_copy ended_holds [$];
+  int      ended_by [$];
+  bit      contract_waiting = 0;        // a driver is holding back a send for the count
+
+  function automatic void count_copy(osb_copy copy, ref bit seen [int], ref int count);
+    if (copy == null)
+      return;
+    if (seen.exists(copy.serial))
+      return;
+    seen[copy.serial] = 1;
+    count++;
+  endfunction
+
+  // The count with op sent and the first beat of fill taken; either may be null.
+  function automatic int contract_count(bit for_fill, osb_op op, osb_fill fill);
+    bit      seen [int];
+    int      count;
+    osb_copy added [$];
+    int      ended;
+    count = 0;
+    foreach (model.newest[t])
+      if (model.newest[t].held)
+        count_copy(model.newest[t], seen, count);
+    foreach (counted_fills[k])
+      count_copy(counted_fills[k].copy, seen, count);
+    if (fill != null)
+      count_copy(fill.copy, seen, count);
+    if (for_fill)
+      foreach (ended_holds[k])
+        count_copy(ended_holds[k], seen, count);
+    if (op != null) begin
+      count += model.added_holds(op.word, added, ended);
+      foreach (added[k])
+        count_copy(added[k], seen, count);
+    end
+    return count;
+  endfunction
+
+  // An operation is also held back until the fills that it and the operations before it still need would fit,
+  // because a fill that finds no room can stall a STAGE in the lookup for good.
+  function automatic bit contract_allows(osb_op op, osb_fill fill);
+    int owed;
+    if (!contract_sender || beyond_contract)
+      return 1;
+    if (contract_count(0, op, fill) > HOLD_BOUND)
+      return 0;
+    if (fill != null && contract_count(1, op, fill) > HOLD_BOUND)
+      return 0;
+    owed = 0;
+    if (op == null) begin
+      // A fill running ahead leaves room for each operation before its STAGE, which still counts the holds it ends.
+      int running;
+      running = 0;
+      foreach (traffic.ops[k])
+        if (traffic.ops[k].serial <= fill.op_serial) begin
+          osb_copy added [$];
+          int      ended;
+          int      adds;
+          adds = model.added_holds(traffic.ops[k].word, added, ended) + added.size();
+          if (running + adds > owed)
+            owed = running + adds;
+          running += adds - ended;
+        end
+      return contract_count(0, null, fill) + owed <= HOLD_BOUND;
+    end
+    foreach (traffic.fills[k])
+      if (traffic.fills[k] != fill && traffic.fills[k].op_serial <= op.serial && !(k == 0 && fill_beat_index > 0))
+        owed++;
+    return owed == 0 || contract_count(1, op, fill) + owed <= HOLD_BOUND;
+  endfunction
+
+  function automatic void contract_breach(string what, int count);
+    if (contract_checked && !beyond_contract)
+      fail($sformatf("dispatch contract: %s makes the count %0d, more than %0d", what, count, HOLD_BOUND));
+  endfunction
+
+  function automatic void stage_streams(int serial);
+    for (int k = counted_fills.size() - 1; k >= 0; k--)
+      if (counted_fills[k].op_serial <= serial)
+        counted_fills.delete(k);
+  endfunction
+
+  function automatic void drop_ended_holds();
+    int oldest;
+    oldest = traffic.op_serial;
+    foreach (stage_queue[k])
+      if (stage_queue[k].beats_seen == 0) begin
+        oldest = stage_queue[k].serial;
+        break;
+      end
+    foreach (wb_queue[k])
+      if (wb_queue[k].beats_seen == 0) begin
+        if (wb_queue[k].serial < oldest)
+          oldest = wb_queue[k].serial;
+        break;
+      end
+    for (int k = ended_by.size() - 1; k >= 0; k--)
+      if (ended_by[k] <= oldest) begin
+        ended_holds.delete(k);
+        ended_by.delete(k);
+      end
+  endfunction
+
   // DECODED OPERATIONS
   function automatic void dop_taken();
     osb_op     op;
@@ -350,7 +465,22 @@ module osb_tb;
     if (op == op_timed)
       op_timed_taken = cycle;
     last_progress = cycle;
-    result = model.accept(op, cycle);
+    begin
+      osb_copy held_before [$];
+      int      count;
+      foreach (model.newest[t])
+        if (model.newest[t].held)
+          held_before.push_back(model.newest[t]);
+      count = contract_count(0, op, null);
+      if (count > HOLD_BOUND)
+        contract_breach($sformatf("operation serial %0d", op.serial), count);
+      result = model.accept(op, cycle);
+      foreach (held_before[k])
+        if (!held_before[k].held) begin
+          ended_holds.push_back(held_before[k]);
+          ended_by.push_back(op.serial);
+        end
+    end
     if (model.last_note != "")
       fail(model.last_note);
     if (result.stage != null) begin
@@ -361,6 +491,7 @@ module osb_tb;
       result.writeback.accept_cycle = cycle;
       wb_queue.push_back(result.writeback);
     end
+    drop_ended_holds();
   endfunction
 
   // FILLS
@@ -374,8 +505,14 @@ module osb_tb;
     last_progress = cycle;
     if (fill_beat_index == 0 && fill == fill_timed)
       fill_timed_taken = cycle;
-    if (fill_beat_index == 0)
+    if (fill_beat_index == 0) begin
+      int count;
+      count = contract_count(1, null, fill);
+      if (count > HOLD_BOUND)
+        contract_breach($sformatf("the first beat of the fill of tag %03h", fill.tag), count);
+      counted_fills.push_back(fill);
       model.fill_started(fill);
+    end
     fill_beat_index++;
     if (fill_beat_index == fill.beats()) begin
       model.fill_ended(fill);
@@ -417,6 +554,7 @@ module osb_tb;
       fail($sformatf("%s: op_format %0d, expected %0d", where, op_format, stage.source_format[operand]));
 
     if (stage.beats_seen == 0) begin
+      stage_streams(stage.serial);
       stage.dest_seen = op_dest;
       if (stage.latency_probe) begin
         int latency;
@@ -458,6 +596,8 @@ module osb_tb;
     end
 
     stage.beats_seen++;
+    if (stage.beats_seen == 1)
+      drop_ended_holds();
     if (beat == 3)
       model.read_done(copy);
     if (stage.beats_seen == 4 * stage.operands) begin
@@ -532,6 +672,8 @@ module osb_tb;
       end
       wb_beats_checked++;
       wb.beats_seen++;
+      if (wb.beats_seen == 1)
+        drop_ended_holds();
       if (wb.beats_seen == wb.tile.rows()) begin
         model.read_done(wb.tile);
         void'(wb_queue.pop_front());
@@ -541,6 +683,7 @@ module osb_tb;
 
   // DRIVERS
   function automatic void plan_core();
+    contract_waiting = 0;
     plan_dop();
     plan_fill();
     plan_acc();
@@ -565,6 +708,10 @@ module osb_tb;
     end
     if (drive_rng.chance(dop_idle_percent))
       return;
+    if (!contract_allows(traffic.ops[0], fill_valid && !fill_took && fill_beat_index == 0 ? traffic.fills[0] : null)) begin
+      contract_waiting = 1;
+      return;
+    end
     dop_valid_next = 1'b1;
     dop_data_next = traffic.ops[0].word;
   endfunction
@@ -598,6 +745,15 @@ module osb_tb;
       return;
     if (drive_rng.chance(fill_idle_percent))
       return;
+    // An offered operation that would leave no room for the fill is taken back, since the STAGE waiting in the
+    // lookup may need this fill before the block takes another operation.
+    if (fill_beat_index == 0 && !contract_allows(dop_valid_next ? traffic.ops[0] : null, fill)) begin
+      contract_waiting = 1;
+      if (!dop_valid_next || !contract_allows(null, fill))
+        return;
+      dop_valid_next = 1'b0;
+      dop_data_next = traffic.junk ? drive_rng.word64() : 64'd0;
+    end
     fill_valid_next = 1'b1;
     fill_data_next = fill.beat_data[fill_beat_index];
     fill_byte_en_next = fill.beat_enable[fill_beat_index];
@@ -707,6 +863,9 @@ module osb_tb;
     acc_valid = 1'b0;
     model.reset();
     traffic.forget();
+    counted_fills.delete();
+    ended_holds.delete();
+    ended_by.delete();
     control_expect = 32'd0;
   endtask
 
@@ -1718,6 +1877,7 @@ module osb_tb;
 
     // Holds past the bound, then a full table
     core_reset_pulse(3);
+    beyond_contract = 1;
     void'(traffic.push_stage(0, 0, 12'h5f0, src(12'h510, 1, 0, 1), src(12'h510, 1, 1, 1), 0, src(0, 0, 0, 0)));
     wait_quiet();
     for (int k = 0; k < 28; k++)
@@ -1780,6 +1940,7 @@ module osb_tb;
     model.alloc_exact = 0;
     check_registers("after RELEASE_ALL");
     clear_status();
+    beyond_contract = 0;
 
     // Ordinary traffic afterwards
     for (int k = 0; k < 60; k++)
@@ -1908,8 +2069,10 @@ module osb_tb;
     fill_lead = 2;
     check_registers("after a refill of a FRESH tag");
 
-    // Six fills far ahead of their operations with 26 copies held, so the last fill waits for an entry
+    // Six fills far ahead of their operations with 26 copies held, so the last fill waits for an entry. This and the
+    // replaced tile below are allocation corners past the contract's count.
     core_reset_pulse(3);
+    beyond_contract = 1;
     model.alloc_exact = 0;
     void'(traffic.push_stage(0, 0, 12'h8f0, src(12'h890, 1, 0, 1), src(12'h891, 0, 0, 1), 0, src(0, 0, 0, 0)));
     for (int k = 0; k < 24; k++)
@@ -1967,6 +2130,7 @@ module osb_tb;
     check_registers("after a WRITEBACK of a replaced tile");
     void'(traffic.push_op(traffic.release_all_word()));
     wait_quiet();
+    beyond_contract = 0;
     check_dest = 0;
 
     // Ready and valid while the core is in reset, and the first cycle after it
@@ -2050,34 +2214,34 @@ module osb_tb;
     check_registers("supersede_hold after RELEASE");
 
     core_reset_pulse(3);
-    hold_tiles(27, 12'h120, 12'h11f, 0);
+    hold_tiles(26, 12'h120, 12'h11f, 0);
     void'(traffic.push_stage(0, 0, 12'h101, src(12'h101, 1, 0, 1), src(12'h101, 0, 1, 1), 0, src(0, 0, 0, 0), 40));
     wait_quiet();
-    expect_held(28, "supersede_hold with 27 tiles held");
-    check_registers("supersede_hold with 27 tiles held");
+    expect_held(27, "supersede_hold with 26 tiles held");
+    check_registers("supersede_hold with 26 tiles held");
     void'(traffic.push_op(traffic.release_word(12'h101)));
     wait_quiet();
-    expect_held(27, "supersede_hold with 27 tiles held, after RELEASE");
-    check_registers("supersede_hold with 27 tiles held, after RELEASE");
+    expect_held(26, "supersede_hold with 26 tiles held, after RELEASE");
+    check_registers("supersede_hold with 26 tiles held, after RELEASE");
   endtask
 
-  // 28 tiles held. Each STAGE reads one of them without reuse and takes a new D, so the count stays at 28 at every
-  // edge while they stream.
+  // 26 tiles held. Each STAGE reads one of them without reuse and takes a new D, so the held count stays at 26 at
+  // every edge while they stream, and each fill brings the contract's count to 28.
   task automatic protocol_release_order();
     int status;
     logic [31:0] value;
     int samples;
     core_reset_pulse(3);
     fill_lead = 1000;
-    hold_tiles(28, 12'h200, 12'h2ff, 0);
+    hold_tiles(26, 12'h200, 12'h2ff, 0);
     for (int k = 0; k < 12; k++)
       void'(traffic.push_stage(k % 3, k % 2, 12'h240 + 12'(k), src(12'h280 + 12'(k), 0, 0, 1),
                                src(12'h280 + 12'(k), 0, 1, 1), 1, src(12'h200 + 12'(k), 0, k % 2, 0)));
     samples = 0;
     while (traffic.ops.size() > 0 || stage_queue.size() > 0) begin
       ring_access(0, REG_OCCUPANCY, 32'd0, status, value);
-      if (status != RS_OK || value[13:8] != 6'd28)
-        fail($sformatf("release_order: OCCUPANCY reads %08h (status %0d) while the STAGEs stream, expected 28 held",
+      if (status != RS_OK || value[13:8] != 6'd26)
+        fail($sformatf("release_order: OCCUPANCY reads %08h (status %0d) while the STAGEs stream, expected 26 held",
                        value, status));
       if (stage_queue.size() > 0)
         samples++;
@@ -2088,14 +2252,14 @@ module osb_tb;
     check_registers("release_order");
   endtask
 
-  // 27 tiles held and tile t owing its last result. The STAGE binds its fill of x with reuse and waits at the lookup
-  // for t. Its hold changes, and D = x, are made only when it leaves, so 28 are held throughout.
+  // 25 tiles held and tile t owing its last result. The STAGE binds its fill of x with reuse and waits at the lookup
+  // for t. Its hold changes, and D = x, are made only when it leaves, so 26 are held throughout.
   task automatic protocol_hold_at_leave();
     int status;
     logic [31:0] value;
     core_reset_pulse(3);
     fill_lead = 1000;
-    hold_tiles(27, 12'h300, 12'h3ff, 0);
+    hold_tiles(25, 12'h300, 12'h3ff, 0);
     acc_paused_tag = 12'h320;
     acc_paused = 1;
     void'(traffic.push_stage(0, 0, 12'h320, src(12'h321, 0, 0, 1), src(12'h321, 0, 1, 1), 0, src(0, 0, 0, 0)));
@@ -2109,24 +2273,24 @@ module osb_tb;
     wait_cycles(20);
     for (int k = 0; k < 2; k++) begin
       ring_access(0, REG_OCCUPANCY, 32'd0, status, value);
-      if (status != RS_OK || value[13:8] != 6'd28)
-        fail($sformatf("hold_at_leave: OCCUPANCY reads %08h (status %0d) while the STAGE waits, expected 28 held",
+      if (status != RS_OK || value[13:8] != 6'd26)
+        fail($sformatf("hold_at_leave: OCCUPANCY reads %08h (status %0d) while the STAGE waits, expected 26 held",
                        value, status));
     end
     if (stage_queue.size() != 1 || stage_queue[0].beats_seen != 0)
       fail("hold_at_leave: the STAGE streamed before the last result of the tile it reads");
     acc_paused = 0;
     wait_quiet();
-    expect_held(28, "hold_at_leave");
+    expect_held(26, "hold_at_leave");
     check_registers("hold_at_leave");
   endtask
 
-  // 27 tiles held. Six fills for the second and third STAGEs arrive before the first, which needs none. The fill
-  // reserve keeps the last entry for the first STAGE's D. A RELEASE before each later STAGE keeps 28 held.
+  // 21 tiles held. Six fills for the second and third STAGEs arrive before the first, which needs none, and the
+  // contract's count is 28 at each STAGE. A RELEASE before each later STAGE makes room for its D.
   task automatic protocol_reserve();
     int sent;
     core_reset_pulse(3);
-    hold_tiles(27, 12'h400, 12'h4ff, 0);
+    hold_tiles(21, 12'h400, 12'h4ff, 0);
     fill_lead = 1000;
     sent = ops_sent;
     void'(traffic.push_stage(0, 0, 12'h440, src(12'h400, 1, 0, 0), src(12'h401, 1, 1, 0), 0, src(0, 0, 0, 0), 80));
@@ -2139,7 +2303,7 @@ module osb_tb;
     if (ops_sent != sent)
       fail("reserve: the first STAGE was taken before four fills had run ahead of it");
     wait_quiet();
-    expect_held(28, "reserve");
+    expect_held(22, "reserve");
     check_registers("reserve");
   endtask
 
@@ -2147,6 +2311,7 @@ module osb_tb;
   // recovers the block.
   task automatic protocol_hold_breach();
     core_reset_pulse(3);
+    beyond_contract = 1;
     hold_tiles(29, 12'h500, 12'h5ff, 0);
     fill_lead = 1000;
     void'(traffic.push_stage(0, 0, 12'h540, src(12'h550, 0, 0, 1), src(12'h551, 0, 1, 1), 1, src(12'h552, 0, 0, 1)));
@@ -2154,6 +2319,7 @@ module osb_tb;
     ring_read_expect(REG_STATUS, 32'd1 << ST_HOLD_LIMIT, '1, "hold_breach, STATUS with 29 held");
 
     core_reset_pulse(3);
+    beyond_contract = 0;
     void'(traffic.push_stage(1, 0, 12'h541, src(12'h553, 0, 0, 1), src(12'h554, 0, 1, 1), 1, src(12'h553, 0, 1, 1)));
     void'(traffic.push_op(traffic.writeback_word(12'h541, 0)));
     wait_quiet();
@@ -2295,10 +2461,91 @@ module osb_tb;
     protocol_hold_at_leave();
     protocol_reserve();
     protocol_hold_breach();
+    // The policy corners need a table fuller than the contract allows.
+    beyond_contract = 1;
     protocol_one_free();
     protocol_dest_takes_old_copy();
     protocol_fill_takes_old_copy();
     protocol_writeback_refill();
+    beyond_contract = 0;
+  endtask
+
+  // CONTRACT BOUND
+  bit old_contract = 0;                 // 26 tiles held, which only the contract before fills were counted allows
+
+  // Tiles 100 and up are held, and the fragment they were made from is not. STAGE 140 waits behind its gap until the
+  // fills of the later STAGEs have taken their entries, then the head, STAGE 141, reads tile 100 without reuse.
+  // That hold still counts for the head, so the tiles, the fills and the two Ds make exactly 28.
+  task automatic contract_bound_case(int later_fills, string where);
+    int          tiles_held;
+    int          fills_in;
+    int          sent;
+    longint      start;
+    logic [11:0] head_dest;
+    source_t     last_stage_b;
+    tiles_held = old_contract ? 26 : HOLD_BOUND - 2 - later_fills;
+    fills_in = later_fills < ENTRIES - tiles_held - 1 ? later_fills : ENTRIES - tiles_held - 1;
+    head_dest = 12'h141;
+    core_reset_pulse(3);
+    check_dest = 1;
+    fill_lead = 1000;
+    hold_tiles(tiles_held, 12'h100, 12'h1ff, 0);
+    expect_held(tiles_held, {where, ", before the STAGEs"});
+    contract_sender = !old_contract;
+
+    // Two STAGEs ahead of the fills
+    sent = ops_sent;
+    void'(traffic.push_stage(0, 0, 12'h140, src(12'h101, 1, 0, 0), src(12'h101, 1, 1, 0), 0, src(0, 0, 0, 0), 80));
+    void'(traffic.push_stage(1, 1, head_dest, src(12'h100, 0, 1, 0), src(12'h102, 1, 0, 0), 1, src(12'h100, 0, 0, 0)));
+
+    // Later STAGEs and their fills
+    void'(traffic.push_op(traffic.release_word(12'h103)));
+    void'(traffic.push_stage(2, 0, 12'h142, src(12'h150, 0, 0, 1), src(12'h151, 0, 1, 1), 1, src(12'h152, 0, 0, 1)));
+    void'(traffic.push_op(traffic.release_word(12'h104)));
+    last_stage_b = later_fills > 4 ? src(12'h154, 0, 0, 1) : src(12'h105, 1, 0, 0);
+    void'(traffic.push_stage(0, 1, 12'h143, src(12'h153, 0, 1, 1), last_stage_b, 0, src(0, 0, 0, 0)));
+
+    while (traffic.fills.size() > later_fills - fills_in && ops_sent == sent)
+      @(posedge core_clk);
+    if (ops_sent != sent)
+      fail($sformatf("%s: STAGE 140 was taken before %0d fills had taken their entries", where, fills_in));
+
+    // The head's D must be placed within a bound that covers the gap, both STAGEs and the pipeline.
+    start = cycle;
+    while (!model.newest.exists(int'(head_dest)) || model.newest[int'(head_dest)].entry < 0) begin
+      @(posedge core_clk);
+      if (cycle - start > 400) begin
+        int status;
+        logic [31:0] occupancy;
+        logic [31:0] status_bits;
+        string waiting;
+        waiting = waiting_for();
+        ring_access(0, REG_OCCUPANCY, 32'd0, status, occupancy);
+        ring_access(0, REG_STATUS, 32'd0, status, status_bits);
+        fail($sformatf("%s: the head STAGE got no entry for its D in 400 cycles, with %0d held, %0d entries in use and STATUS %08h; %s",
+                       where, occupancy[13:8], occupancy[5:0], status_bits, waiting));
+        return;
+      end
+    end
+    $display("%s: %0d tiles held, head D in entry %0d, %0d cycles after the fills had their entries", where,
+             tiles_held, model.newest[int'(head_dest)].entry, cycle - start);
+    wait_quiet();
+    check_dest = 0;
+    contract_sender = 1;
+    if (model.status != 0)
+      fail($sformatf("%s: the model expects STATUS %02h within the contract", where, model.status));
+    ring_read_expect(REG_STATUS, 32'd0, '1, {where, ", STATUS"});
+
+    for (int k = 0; k < 4; k++)
+      void'(traffic.push_op(traffic.writeback_word(12'h140 + 12'(k), 0)));
+    void'(traffic.push_op(traffic.release_all_word()));
+    wait_quiet();
+    check_registers(where);
+  endtask
+
+  task automatic test_contract_bound();
+    contract_bound_case(4, "contract_bound, four fills ahead");
+    contract_bound_case(5, "contract_bound, five fills ahead");
   endtask
 
   // WATCHDOG
@@ -2325,10 +2572,13 @@ module osb_tb;
   initial begin wait (test_start); if (test_name == "bf16") begin test_bf16(); test_end = 1; end end
   initial begin wait (test_start); if (test_name == "review") begin test_review(); test_end = 1; end end
   initial begin wait (test_start); if (test_name == "protocol") begin test_protocol(); test_end = 1; end end
+  initial begin wait (test_start); if (test_name == "contract_bound") begin test_contract_bound(); test_end = 1; end end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("old_contract=%d", old_contract));
+    void'($value$plusargs("contract_check=%d", contract_checked));
     rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name[0]));
     drive_rng = new(64'(seed) * 64'd7777 + 64'd17);
     ring_rng = new(64'(seed) * 64'd5555 + 64'd29);
@@ -2342,7 +2592,7 @@ module osb_tb;
       ring_sent_id[k] = -1;
     end
     if (!(test_name inside {"workload", "random", "kloop", "drain", "core_reset", "ring_reset", "ring", "contract",
-                            "bf16", "review", "protocol"}))
+                            "bf16", "review", "protocol", "contract_bound"}))
       fail($sformatf("unknown test %s", test_name));
 
     repeat (6)
