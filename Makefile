@@ -254,11 +254,12 @@ $(HANDOFF)/osb_%.lib: $(BUILD)/final/osb.def flow/timing_view.tcl constraints/fu
 		{ tail -n 30 $(HANDOFF)/view_$*.log; exit 1; }
 
 # OWN CHECKS OF THE ROUTED LAYOUT
-# Figures that sign-off does not measure: clock trees, SLVT share, the scan chains and equivalence
-# of the routed netlist with the RTL. Each check has a case that it must fail.
+# Figures that sign-off does not measure: clock trees, SLVT share, the scan chains, equivalence
+# of the routed netlist with the RTL and the four-state reset check. Each check has a case that it
+# must fail.
 REPORTS = $(BUILD)/reports
 
-checks: clock_report check_cells scan_sim equiv
+checks: clock_report check_cells scan_sim equiv xcheck
 
 clock_report: $(HANDOFF)/osb.lef
 	@mkdir -p $(REPORTS)
@@ -346,7 +347,8 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check_bad_clock_report check_bad_cells scan_sim_bad equiv_bad check_bad_floorplan check || status=1; \
+	$(MAKE) -k checks check_bad_clock_report check_bad_cells scan_sim_bad equiv_bad check_bad_floorplan check \
+		xcheck_bad || status=1; \
 	exit $$status
 
 # PICTURE
