@@ -17,9 +17,13 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $def
 
 # VIEW
-# Cells, macros and pins; wires and the supply grid would hide the floorplan.
+# Cells, macros and pins; wires and the supply grid would hide the floorplan. PICTURE_CLOCKS shows
+# the routed clock nets on top.
 foreach group {Signal Clock Power Ground} {
     gui::set_display_controls "Nets/$group" visible false
+}
+if {[info exists ::env(PICTURE_CLOCKS)]} {
+    gui::set_display_controls "Nets/Clock" visible true
 }
 
 set block [ord::get_db_block]
