@@ -190,9 +190,8 @@ architecture gets the same review, and its findings are added here.
        a hold ended by an operation behind the head keeps counting for
        fills until the STAGEs and WRITEBACKs sent before it have streamed.
        No RTL change. The argument is in the *Specification*, section
-       "Contracts". A dispatcher that keeps this count can have to wait for
-       a RELEASE's STAGEs before a fill, which *Interface* does not yet
-       advise on.
+       "Contracts". A dispatcher that keeps this count can stall itself,
+       and *Interface* says how to send so that it does not.
      - Bench ``contract_bound`` (at the bound) and the bench's contract
        check in every run. The allocation-corner cases of ``protocol`` and
        ``review`` run with the check off, because they need a fuller table

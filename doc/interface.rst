@@ -444,6 +444,14 @@ find no entry for its fills or its D and wait until a core reset.
 - A source with ``fill`` clear names a held copy.
 - Every fill sends all four rows.
 
+A sender that follows the count can still stall itself. An operation whose
+fill can't start waits in L, and a hold that an operation behind it ends
+keeps counting for fills until that operation's predecessors have
+streamed. The sender should therefore send an operation only when the fills
+still owed to it and to the operations ahead of it fit in the count, and
+start a fill ahead of its STAGE only when the operations ahead of that STAGE
+keep room for theirs. The testbench's drivers work this way.
+
 Array contract
 --------------
 
