@@ -110,7 +110,12 @@ Runs
    * - ``review``
      - The design review's cases (see Design review), including a D over an
        unconsumed fill, BF16 rows 2 and 3, WRITEBACK of a replaced tile, the
-       FP32 transpose and disabled fill bytes over old data
+       FP32 transpose and disabled fill bytes over old data. A walk of 28
+       refills of one tag, within the dispatch contract, moves the tag's
+       older copy up the table one entry per step (entries 0 and 2 to 28).
+       Each refill is sent after its STAGE, which waits in the lookup while
+       the older copy is RESIDENT and replaceable, and must then stream the
+       refill's rows
    * - ``protocol``
      - The nine counterexamples of the protocol models (see Protocol models),
        each from a core reset. Apart from the first half of the first case,

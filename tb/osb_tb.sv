@@ -2069,6 +2069,36 @@ module osb_tb;
     fill_lead = 2;
     check_registers("after a refill of a FRESH tag");
 
+    // Refills of one tag walk its older copy up the table
+    // Each fill is offered only after its STAGE is taken, so the STAGE waits in the lookup while the refill of 8f8 is
+    // in flight and the older copy sits RESIDENT and replaceable beside it. The spacer takes the hole that the last
+    // older copy left, which moves the next one up by an entry. Entry 1 holds the first spacer.
+    begin
+      osb_copy older;
+      bit      visited [ENTRIES];
+      core_reset_pulse(3);
+      check_dest = 1;
+      fill_lead = 0;
+      foreach (visited[e])
+        visited[e] = 0;
+      void'(traffic.push_stage(0, 0, 12'h8f9, src(12'h8f8, 0, 0, 1), src(12'h8f8, 0, 1, 1), 0, src(0, 0, 0, 0), 0, 0));
+      wait_quiet();
+      for (int k = 1; k <= 28; k++) begin
+        older = model.newest['h8f8];
+        void'(traffic.push_stage(0, 0, 12'h8f9, src(traffic.fresh_tag(), 0, 0, 1), src(12'h8f8, 0, 1, 1), 0,
+                                 src(0, 0, 0, 0), 0, 0));
+        wait_quiet();
+        if (older.entry >= 0)
+          visited[older.entry] = 1;
+      end
+      fill_lead = 2;
+      check_dest = 0;
+      for (int e = 0; e <= 28; e++)
+        if (!visited[e] && e != 1)
+          fail($sformatf("refill walk: the older copy of 8f8 never sat in entry %0d", e));
+      check_registers("after refills walked the table");
+    end
+
     // Six fills far ahead of their operations with 26 copies held, so the last fill waits for an entry. This and the
     // replaced tile below are allocation corners past the contract's count.
     core_reset_pulse(3);
