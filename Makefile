@@ -284,9 +284,10 @@ check_bad_cells: $(BUILD)/final/osb.def
 		scripts/check_cells.tcl
 
 # SCAN SHIFT
-# The routed netlist runs in Verilator with cell models made from the slow Liberty. The clock gate
-# has no function there, so tests/scan/icg_model.v stands in for each size of it, the register file
-# takes its own model, and taps and fillers get empty modules. Chain lengths come from the stitching report.
+# The routed netlist runs in the simulator in four states, from X, with cell models made from the slow
+# Liberty. The clock gate has no function there, so tests/scan/icg_model.v stands in for each size of
+# it, the register file takes its own model, and taps and fillers get empty modules. Chain lengths come
+# from the stitching report.
 SCAN_SIM  = $(BUILD)/scan_sim
 SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 \
 	OA_$(vt)_SS_nldm_211120 INVBUF_$(vt)_SS_nldm_220122,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind).lib.gz) \
@@ -301,25 +302,21 @@ $(SCAN_SIM)/cells.v: $(BUILD)/final/osb.def
 	for cell in TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)); do \
 		printf 'module %s();\nendmodule\n' $$cell; done >> $@
 
-# $(1): netlist, $(2): build folder of the simulation
-define scan_build
-	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module scan_tb \
-		-Mdir $(2) tests/scan/scan_tb.sv tests/scan/icg_model.v macros/fakeregfile_128x64.v $(SCAN_SIM)/cells.v $(1) \
-		> $(2).log 2>&1 || { tail -n 30 $(2).log; exit 1; }
-endef
-SCAN_RUN_FLAGS = $(SCAN_LENGTHS) +verilator+seed+1 +verilator+rand+reset+2
+SCAN_SOURCES   = tests/scan/scan_tb.sv tests/scan/icg_model.v macros/fakeregfile_128x64.v $(SCAN_SIM)/cells.v
+SCAN_RUN_FLAGS = $(SCAN_LENGTHS)
 
 scan_sim: $(SCAN_SIM)/cells.v $(BUILD)/final/osb.v
-	$(call scan_build,$(BUILD)/final/osb.v,$(SCAN_SIM)/routed)
-	$(SCAN_SIM)/routed/Vscan_tb $(SCAN_RUN_FLAGS)
+	$(SIM_RUN) scan_tb $(SCAN_SOURCES) $(BUILD)/final/osb.v $(SCAN_RUN_FLAGS) > $(SCAN_SIM)/routed.log 2>&1 || \
+		{ tail -n 30 $(SCAN_SIM)/routed.log; exit 1; }
+	@tail -n 1 $(SCAN_SIM)/routed.log
 
 # The simulation must fail when two chains end on each other's port.
 scan_sim_bad: $(SCAN_SIM)/cells.v $(BUILD)/final/osb.v
 	sed -e 's/(scan_out\[0\])/(SWAP_A)/; s/(scan_out\[1\])/(scan_out[0])/; s/(SWAP_A)/(scan_out[1])/' \
 		$(BUILD)/final/osb.v > $(SCAN_SIM)/swapped.v
 	! cmp -s $(BUILD)/final/osb.v $(SCAN_SIM)/swapped.v
-	$(call scan_build,$(SCAN_SIM)/swapped.v,$(SCAN_SIM)/swapped)
-	! $(SCAN_SIM)/swapped/Vscan_tb $(SCAN_RUN_FLAGS)
+	! $(SIM_RUN) scan_tb $(SCAN_SOURCES) $(SCAN_SIM)/swapped.v $(SCAN_RUN_FLAGS) > $(SCAN_SIM)/swapped.log 2>&1
+	grep -m 1 'FAIL scan shift' $(SCAN_SIM)/swapped.log
 
 # EQUIVALENCE
 equiv: $(BUILD)/final/osb.v
