@@ -152,6 +152,10 @@ into the Q register of the bank that makes it, in both read modes. In a
 normal read this zeroes beats 2 and 3, and in a transposed read it zeroes
 output lanes ``4c+2`` and ``4c+3`` of each beat. A source with no copy (see
 *Interface*, section "Missing sources") zeroes all four beats the same way.
+A zero load reads no macro, and neither does a cycle in which no beat or
+writeback row is issued. A bank's macro is read once for each issued beat
+that uses the bank and is not zero there, and once for each writeback row
+(see `Arbitration`_).
 
 With 9 or 10 banks the same rule holds. A normal read of row ``R`` uses the
 eight consecutive banks from ``2R mod NUM_BANKS``. A transposed beat ``j``

@@ -199,6 +199,49 @@ core cycle, and meets each with a stray accumulator beat at the same offset,
 the write and must stay, so exactly one of the two shows it at every offset.
 This rests on reads and writes taking the same path through the crossing.
 
+Probe bench
+-----------
+
+The bench stays at the ports, because it also runs on the netlists. A second
+bench, ``tb/osb_probes.sv`` added to the same two files, binds checkers into
+the design and repeats the twelve runs with ``+macro_reads=1``. Sign-off
+runs it for coverage and mutants only. It holds two rules of the
+specification that no port shows:
+
+- Each of the three reset synchronizers (core reset, ring reset, and ring
+  reset on ``core_clk``) must be asserted 1 ps after its port falls and
+  still asserted when the port rises, asserted at the first two edges of
+  its own clock after the rise and released at the third. While
+  ``scan_en`` is high it must be held off, and the release is not judged,
+  but no run raises ``scan_en``. The ``ring_reset`` run's pulses of 0.2 to
+  0.8 ns are shorter than a core cycle.
+- Each macro's read enables are counted and compared at the end of the run
+  with what the model expects from the beats and rows checked at the ports
+  (see *Specification*, section "Storage and address map"). A missing
+  source and rows 2 and 3 of a BF16 tile read no bank. Both counts restart
+  when a core reset ends, because reads for the beats that it dropped never
+  reach a port.
+
+The mutant netlist is flat, so there only the macro probes bind, and the
+reset check runs on the RTL alone. Each run prints how many synchronizers
+it checked, which is 3 on the RTL and 0 on the flat netlist. Each check was seen to fail on a copy of
+the RTL with a fault put in by hand:
+
+.. code-block:: text
+
+   reset synchronizer stage 1 of u_ring_core_reset not reset, any run:
+   BENCH FAIL test ring_reset cycle 10 time 10000: osb_tb.dut.u_ring_core_reset.u_reset_check:
+   the synchronized reset was released before edge 2 after the port rose
+
+   bank 6 read in every cycle without a zero beat, random run:
+   BENCH FAIL test random cycle 12127 time 11023000: the macro of bank 6 was read
+   11678 times since the last core reset, expected 7310 from the beats and rows seen
+
+The first fault also fails at every short ring reset pulse, and a
+synchronizer without asynchronous assertion or with a third stage fails as
+well. Run without the probes, ``+macro_reads=1`` fails with ``bank 0 has 0
+macro read probes, expected 1``.
+
 What the bench does not check
 -----------------------------
 
@@ -212,13 +255,10 @@ What the bench does not check
   points. ``OCCUPANCY`` is exact only in directed steps.
 - The wait of a WRITEBACK's first row, which depends on when it leaves the
   table lookup, and the fill bound while the array interleaves tiles.
-- The release timing of the core side of the ring reset. It leaves reset two
-  core edges after ``ring_rst_n`` rises, always before the ring side takes
-  its next request, so it shows at the ports only after a reset pulse shorter
-  than a ring cycle, in whether the write that the pulse cut lands.
-- Macro reads that no output uses. The Q register that such a read loads is
-  loaded again by the next issued read before the X stage takes it, so no
-  port shows the extra read.
+- The release timing of the core side of the ring reset at the ports. It
+  leaves reset two core edges after ``ring_rst_n`` rises, always before the
+  ring side takes its next request. A release one edge early passed every
+  run, the short pulses included, so the probe bench checks it on the RTL.
 - Scan. ``scan_en`` stays low in every run, and the chains are checked by
   their own shift simulation.
 - Breaches of the dispatch contract that the block can't see, which hang by

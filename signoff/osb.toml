@@ -105,6 +105,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
+# PROBE BENCH
+# The port bench again, with checkers bound into the design that the bench itself may not reach: each
+# reset synchronizer is held to its release timing, and each macro's reads are counted against the
+# beats and writeback rows that the model saw. The mutant netlist is flat, so only the macro probes bind
+# there.
+[[extra_bench]]
+top = "osb_tb"
+files = ["tb/osb_ref_pkg.sv", "tb/osb_tb.sv", "tb/osb_probes.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +macro_reads=1", "+test=random +seed=1 +macro_reads=1", "+test=kloop +macro_reads=1",
+            "+test=drain +macro_reads=1", "+test=core_reset +macro_reads=1", "+test=ring_reset +macro_reads=1",
+            "+test=ring +macro_reads=1", "+test=contract +macro_reads=1", "+test=bf16 +macro_reads=1",
+            "+test=review +macro_reads=1", "+test=protocol +macro_reads=1", "+test=contract_bound +macro_reads=1"]
+
 # POWER
 [power]
 workload = "test=workload"

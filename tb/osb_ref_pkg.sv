@@ -41,6 +41,7 @@ package osb_ref_pkg;
 
   localparam int ENTRIES    = 32;
   localparam int HOLD_BOUND = 28;
+  localparam int BANKS      = 8;
 
   typedef struct packed {
     logic [11:0] tag;
@@ -251,6 +252,24 @@ package osb_ref_pkg;
           care[16*(4*c + r) +: 16] = rows_care[r][16*(8*beat + c) +: 16];
         end
     end
+  endfunction
+
+  // Word w of row r of a slot sits in bank (w + 2r) mod 8. A beat reads the banks of its words that are not
+  // zero, and a missing source reads none.
+  function automatic logic [BANKS-1:0] beat_banks(osb_copy copy, bit transpose, int beat);
+    logic [BANKS-1:0] banks;
+    banks = '0;
+    if (copy == null)
+      return banks;
+    for (int r = 0; r < 4; r++)
+      if (!(copy.is_tile && copy.tile_bf16 && r >= 2)) begin
+        if (!transpose && r == beat)
+          banks = '1;
+        else if (transpose)
+          for (int c = 0; c < 2; c++)
+            banks[(2 * beat + c + 2 * r) % BANKS] = 1'b1;
+      end
+    return banks;
   endfunction
 
   // FILLS

@@ -158,6 +158,14 @@ module osb_tb;
   int     beats_checked = 0;
   int     wb_beats_checked = 0;
 
+  // PROBES
+  // Only the probe bench fills these, from checkers that it binds into the design.
+  int reset_checks = 0;
+  int macro_probes [BANKS];
+  int macro_reads [BANKS];
+  int macro_reads_expected [BANKS];
+  bit macro_reads_checked = 0;
+
   // RESET TRACKING
   bit core_in_reset = 1;
   int core_release_edges = 0;
@@ -288,6 +296,11 @@ module osb_tb;
       if (core_release_edges >= 2) begin
         core_in_reset = 0;
         core_first_edge = 1;
+        // Reads made for beats that the reset dropped never reach a port, so both counts start again.
+        foreach (macro_reads[b]) begin
+          macro_reads[b] = 0;
+          macro_reads_expected[b] = 0;
+        end
       end
     end
 
@@ -582,6 +595,7 @@ module osb_tb;
           fail($sformatf("%s: %s is read before all its results were written (%0d of 8 beats)", where, copy.name(),
                        copy.beats_in));
     read_beat(copy, stage.source_transpose[operand], beat, want, care);
+    count_reads(beat_banks(copy, stage.source_transpose[operand], beat));
     if (((op_data ^ want) & care) != 0)
       fail($sformatf("%s reading %s%s: %s", where, copy == null ? "a missing source" : copy.name(),
                      stage.source_transpose[operand] ? " transposed" : "", lane_difference(op_data, want, care)));
@@ -671,6 +685,7 @@ module osb_tb;
                          wb.serial, cycle - wb.accept_cycle, wb_wait_limit));
       end
       wb_beats_checked++;
+      count_reads('1);
       wb.beats_seen++;
       if (wb.beats_seen == 1)
         drop_ended_holds();
@@ -679,6 +694,25 @@ module osb_tb;
         void'(wb_queue.pop_front());
       end
     end
+  endfunction
+
+  // MACRO READS
+  function automatic void count_reads(logic [BANKS-1:0] banks);
+    foreach (macro_reads_expected[b])
+      if (banks[b])
+        macro_reads_expected[b]++;
+  endfunction
+
+  // A bank's macro is read only for the operand beats and writeback rows that use it, so its count since the last
+  // core reset must match theirs exactly.
+  function automatic void check_macro_reads();
+    foreach (macro_probes[b])
+      if (macro_probes[b] != 1)
+        fail($sformatf("bank %0d has %0d macro read probes, expected 1", b, macro_probes[b]));
+    foreach (macro_reads[b])
+      if (macro_reads[b] != macro_reads_expected[b])
+        fail($sformatf("the macro of bank %0d was read %0d times since the last core reset, expected %0d from the beats and rows seen",
+                       b, macro_reads[b], macro_reads_expected[b]));
   endfunction
 
   // DRIVERS
@@ -2609,6 +2643,7 @@ module osb_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("old_contract=%d", old_contract));
     void'($value$plusargs("contract_check=%d", contract_checked));
+    void'($value$plusargs("macro_reads=%d", macro_reads_checked));
     rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name[0]));
     drive_rng = new(64'(seed) * 64'd7777 + 64'd17);
     ring_rng = new(64'(seed) * 64'd5555 + 64'd29);
@@ -2641,7 +2676,11 @@ module osb_tb;
 
     if (core_busy())
       fail("work left over at the end of the test");
+    if (macro_reads_checked)
+      check_macro_reads();
     if (!failed) begin
+      if (macro_reads_checked)
+        $display("macro reads matched in %0d banks, %0d reset synchronizers checked", BANKS, reset_checks);
       $display("checked %0d operand beats, %0d writeback beats, %0d ring forwards, %0d core resets",
                beats_checked, wb_beats_checked, ring_forwards, core_resets);
       $display("FIGURE cycles %0d", cycle);
