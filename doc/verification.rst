@@ -265,6 +265,22 @@ What the bench does not check
   design: fills out of order, a fill that never comes, an ``acc_dest`` that
   names another tile waiting for results.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in the control logic, and
+runs both benches against each. Two of the control draw are not caught by a
+run:
+
+- Mutant 98 (a bank's Q load enable stuck at 1) is set aside by the sign-off
+  command as a change that only loads reads which no output uses.
+- Mutant 101 (stage 1 of ``u_ring_core_reset`` never reset) survives. It
+  releases the core side of the ring crossing one core edge early, which
+  changes no port, because that side serves a request only after it has seen
+  the request low, and the ring side can't raise one for about three ring
+  edges. The probe bench's reset check catches it on the RTL, but the
+  mutant netlist is flat and the checker has nothing to bind to there.
+
 Four-state check
 ----------------
 
