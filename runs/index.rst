@@ -7,9 +7,10 @@ global route's estimate, because the later reports of those runs were timed with
 R01). From R05 on they are on the extracted route. Area is the cell area with the macros, and
 DRC counts the router's violations at the end of detailed routing.
 
-``signoff.csv`` is generated, not written by hand: ``signoff run
-signoff/osb.toml --record`` wrote it from the whole run on R10, and the
-sign-off's record check holds later runs to it.
+``signoff.csv`` is generated, not written by hand: ``make signoff
+SIGNOFF_FLAGS=--record``, which passes ``--record`` to ``signoff run
+signoff/osb.toml``, wrote it from the whole run of R16, and the sign-off's
+record check holds later runs to it.
 
 .. list-table::
    :header-rows: 1
