@@ -17,7 +17,7 @@ include tools/tools.mk
 
 .PHONY: test flow synth floorplan pdn scan global_place stitch place picture check check_bad_floorplan FORCE \
 	cts repair hold hold_shift global_route route antenna fill eco final gds handoff checks signoff \
-	clock_report check_bad_clock_report check_cells check_bad_cells scan_sim scan_sim_bad equiv equiv_bad equiv_placed
+	clock_report check_bad_clock_report check_cells check_bad_cells macro_inputs macro_inputs_bad scan_sim scan_sim_bad equiv equiv_bad equiv_placed
 
 flow: gds
 
@@ -259,7 +259,7 @@ $(HANDOFF)/osb_%.lib: $(BUILD)/final/osb.def flow/timing_view.tcl constraints/fu
 # must fail.
 REPORTS = $(BUILD)/reports
 
-checks: clock_report check_cells scan_sim equiv xcheck
+checks: clock_report check_cells macro_inputs scan_sim equiv xcheck
 
 clock_report: $(HANDOFF)/osb.lef
 	@mkdir -p $(REPORTS)
@@ -282,6 +282,15 @@ check_bad_cells: $(BUILD)/final/osb.def
 	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $(REPORTS)/all_slvt.def
 	! CELLS_DEF=$(REPORTS)/all_slvt.def $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
 		scripts/check_cells.tcl
+
+# MACRO INPUTS
+macro_inputs: $(BUILD)/final/osb.def
+	CELLS_DEF=$< $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/macro_inputs.tcl
+
+# The routed layout has two cells ahead of some inputs, so a limit of one must fail.
+macro_inputs_bad: $(BUILD)/final/osb.def
+	! MACRO_INPUT_LIMIT=1 CELLS_DEF=$< $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+		scripts/macro_inputs.tcl
 
 # SCAN SHIFT
 # The routed netlist runs in the simulator in four states, from X, with cell models made from the slow
@@ -344,8 +353,8 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check_bad_clock_report check_bad_cells scan_sim_bad equiv_bad check_bad_floorplan check \
-		xcheck_bad || status=1; \
+	$(MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+		check_bad_floorplan check xcheck_bad || status=1; \
 	exit $$status
 
 # PICTURE
