@@ -898,9 +898,9 @@ the budgets above include.
 Figures
 -------
 
-Measured figures are from run R10 (the RTL of commit 05f4f02, recorded in
-``runs/r10_final.rst``) and its whole sign-off run, unless a row names another
-source.
+Measured figures are from run R17, ``make signoff`` on a clean checkout of
+commit 6caa8b1 with the RTL of 05f4f02 (run records, "R16 and R17: make
+signoff from a clean checkout"), unless a row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -911,13 +911,14 @@ source.
      - Measured
    * - Placed cells
      - about 48,000
-     - 45,744 (sign-off placement), 36,326 synthesized
+     - 45,728 placed (sign-off), 45,683 of them logic cells, 36,326
+       synthesized
    * - Cell area after the scan swap, flops
      - 6,540 um\ :sup:`2`, about 6,000
      - 5,626 um\ :sup:`2` (floorplan report), 7,000 registers
    * - Utilization
      - 48%
-     - 48.0% at the floorplan, 53.2% routed
+     - 48.0% at the floorplan, 53.3% routed
    * - Operand latency
      - 5 cycles, at most 6
      - 5 cycles (testbench ``workload``)
@@ -926,27 +927,29 @@ source.
      - 512 (testbench ``workload``)
    * - Setup slack at SS, hold slack at FF
      - not negative
-     - +42.8 ps; +4.9 ps in func, -6.9 ps in shift (one path, open)
+     - +17.9 ps; +3.2 ps in func and in shift
    * - Hold buffers at the macro inputs
      - at most 5 per input
-     - 1,687 hold buffers in the whole design at the hold stage, not
-       counted per macro input
+     - At most 2 buffers or delay cells ahead of any of the 1,152 inputs,
+       none ahead of 720 (own macro input report on the final DEF of R17).
+       The hold stage added 1,623 cells in the whole design
    * - Macro clock advance at SS
      - about 60 ps
-     - 27 to 76 ps (own clock report); five macros under 40 ps
+     - 49.9 to 72.2 ps (own clock report), all eight macros within 40 to
+       80 ps
    * - Clock insertion and skew at SS
      - none
-     - core_clk 266 ps mean, 36 ps skew; ring_clk 266 ps, 3 ps
+     - core_clk 254.9 ps mean, 33.4 ps skew; ring_clk 266.2 ps, 3.0 ps
    * - SLVT share
      - at most 28% of cells
-     - 3.9%
+     - 5.55%
    * - Scan chain lengths
      - within 10%
      - 874 to 875 flops in eight chains
    * - Power
      - 28 mW of macros plus logic
-     - 92.2 mW at the typical corner on the workload, 76.6 mW in the
+     - 92.2 mW at the typical corner on the workload, 76.5 mW in the
        macros
    * - Static IR drop, VDD and VSS
      - at most 3%
-     - 2.52% (17.6 mV)
+     - 2.52% (17.6 mV) and 2.48%

@@ -151,12 +151,32 @@ record check holds later runs to it.
      - 0
      - 0
      - 8,749 um2, 53%
+   * - R16
+     - 4124633, RTL of 05f4f02, clean checkout
+     - GDS, hand-off views, whole sign-off run (SIGNOFF PASS), own checks
+     - +7.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,749 um2, 53%
+   * - R17
+     - 6caa8b1, RTL of 05f4f02, clean checkout
+     - GDS, hand-off views, whole sign-off run (SIGNOFF PASS), own checks
+     - +7.6
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,749 um2, 53%
 
 R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
 routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
 the scripts of R10, a rebuild from synthesis gave the same DEF and netlist as R10, so the flow
-repeats at a fixed thread count. Whole sign-off runs were made on R05 and R10. R12 to R15 started
-from R10's placement, since only the stages from the clock tree on had changed.
+repeats at a fixed thread count. Whole sign-off runs were made on R05, R10, R16 and R17. R12 to
+R15 started from R10's placement, since only the stages from the clock tree on had changed. R16
+and R17 ran ``make signoff`` on a clean checkout and gave R15's reports again, and R17's DEF and
+netlist equal R16's.
 
 Records
 -------
@@ -178,4 +198,5 @@ Records
    r13_macro_root
    r14_macro_pairs
    r15_shift_hold
+   r16_release
    p01_ci_placement
