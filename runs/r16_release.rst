@@ -134,3 +134,11 @@ final DEF:
 The layout picture and the routed clock picture in ``doc/images`` are drawn by
 ``flow/picture.tcl`` from R17's final DEF (``PICTURE_DEF``, and ``PICTURE_CLOCKS`` for the
 second).
+
+The release bars were then run on R17's build (``signoff run signoff/osb.toml -D
+build=build/osb --out build/osb/so_release --release``, 48 minutes). There only the port bench
+counts, so mutants 101 and 106 both survive in the control draw (18 of 20), and the run passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS osb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
