@@ -23,9 +23,9 @@ if {[info exists ::env(ROUTE_OPTIONS)]} {
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/drc.rpt -verbose 1 {*}$router_options
 check_placement -verbose
 
-# KNOTS
+# VIOLATIONS BESIDE MACRO PINS
 # The router can leave a few violations beside a macro's pins that its new starts do not open.
-# The nets of every pin of that macro within a window of the knot lose their wires and are routed
+# The nets of every pin of that macro within a window of each violation lose their wires and are routed
 # again around the rest of the route. The window widens in each of up to three rounds.
 proc read_violations {file} {
     set found {}
@@ -48,7 +48,7 @@ proc read_violations {file} {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set violations [read_violations $out/drc.rpt]
-set report [open $out/knots.rpt w]
+set report [open $out/macro_pin_violations.rpt w]
 puts $report "round 0 violations [llength $violations]"
 for {set round 1} {$round <= 3 && [llength $violations] > 0 && [llength $violations] <= 20} {incr round} {
     set window [expr {1.0 * $round}]

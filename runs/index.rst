@@ -188,7 +188,7 @@ record check holds later runs to it.
      - 3
      - not recorded
    * - R20
-     - R19 with the router's knot rounds
+     - R19 with rerouting rounds for violations beside a macro's pins
      - GDS, hand-off views; sign-off slack
      - +33.9
      - 0

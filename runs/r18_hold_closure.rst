@@ -36,7 +36,7 @@ Causes and fixes
   capture clock came up to 5 ps later than in the hold stage's estimate. The hops have a whole
   period of setup slack, so a third repair pass gives them a 12 ps margin with the data pins'
   checks set aside. In R19 this added 617 delay cells.
-- **Router knot (R19).** Detailed routing ended with 3 violations at g_bank[3]'s read-data pins
+- **Router violations beside a macro's pins (R19).** Detailed routing ended with 3 violations at g_bank[3]'s read-data pins
   beside the macro's M4 supply bar. The route stage now takes the wires off the nets of the
   macro's pins near a violation and routes again. R20 closed in the second round (27 nets).
 - **Scan input cell.** R19 to R23 stepped each delay cell of the shift hold stage down to the
