@@ -787,10 +787,11 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
        supply pins
    * - M6
      - horizontal
-     - Straps over the cells
+     - Straps over the cells and the macros
    * - M7
      - vertical
-     - Thin straps, about 5% of the layer, joining M6 to M8
+     - Thin straps, about 5% of the layer, joining M6 to M8, and over each
+       macro two pairs of 0.544 um straps that feed it from M8
    * - M8
      - horizontal
      - Straps
@@ -802,12 +803,27 @@ M6 and M8 both run horizontally, so without a vertical layer between them
 they meet only where an M8 strap happens to lie over an M6 strap. The M7
 straps give each M8 strap a path down to M6. M7 is also a signal layer and
 carries the north and south pins, and we keep its straps thin and sparse
-to leave it for them.
+over the cells to leave it for them.
 
-The static drop must stay within 3% of the supply on VDD and on VSS each,
-at the workload's power with 3.5 mW added for each macro (28 mW for the
-eight). The block is one level, and the whole 3% is its own. The drop in the
-partition's grid above the block's M9 pins is the partition owner's.
+Each macro draws about 13.7 mA per rail (9.56 mW in R35, its Liberty power
+plus the 3.5 mW below). With M7 only every 21.6 um, that current ran
+up to 10 um along the 0.288 um M6 straps to reach M7, and M6 alone took 7.8 of
+the 17.7 mV at the worst macro. The macro grid therefore carries its own M7
+straps, two pairs of 0.544 um at a pitch of 4.32 um over each macro, joined to
+M8 above and to M6 below. They take a quarter of M7 over the macros and none
+elsewhere, so the pins on the north and south edges keep their tracks.
+
+The static drop must stay within 3% of the supply on VDD and on VSS each, at
+the workload's power with 3.5 mW added for each macro (28 mW for the eight).
+The drop in the partition's grid, from its sources to the block's M9 pins, and
+the drop in the block's grid, from the pins to the cells, add on every path,
+so the 3% is shared between the two levels. The block takes at most half,
+1.5% (10.5 mV at 0.70 V), as sign-off measures it from ideal sources on the
+M9 pins, and the partition's grid the other 1.5% with all 528 copies drawing
+current. Half is what the block can hold with a grid that leaves M7 to its
+signals over the cells, and it gives the partition 10.5 mV, three times the
+3.3 mV that release 1.0's own 2.53% had left it. The sign-off configuration
+holds the block's share as a goal on ``ir_drop_pct``.
 
 Timing budgets
 --------------

@@ -40,8 +40,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -macro -cells {fakeregfile_128x64} -voltage_domains {CORE} \
     -halo {2.16 0.54 2.16 0.54}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 1.0 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen -failed_via_report $out/failed_vias.rpt
 
