@@ -138,8 +138,10 @@ foreach group [cluster $leaves 54 16] {
     incr index
 }
 # The port buffer drives the trunk buffers across the die. As placement's BUFx2 it gave them 382 ps
-# of slew at SS against a limit of 320, so it takes the trunk's size.
+# of slew at SS against a limit of 320, so it takes the trunk's size. It is held there, because the
+# repair at global route sized it back to BUFx2.
 $root_buffer swapMaster [$db findMaster BUFx12_ASAP7_75t_L]
+$root_buffer setDoNotTouch 1
 
 set report [open $out/scan_en.rpt w]
 puts $report "sinks [llength $sinks] inverse_sinks [llength $inverse_sinks] removed_buffers [llength $old_buffers] leaves [llength $leaves] trunks $index"

@@ -34,12 +34,13 @@ set_input_delay {*}[at_mean_arrival ring_clk] -min -16 [get_ports ring_in_*]
 
 # The input buffers at the ports are held, because the repair would otherwise turn them into
 # delay cells that can't drive the wire to their registers, and later slew repair turns those
-# back into fast buffers.
+# back into fast buffers. Buffers held already, as the scan_en root is, stay held after it.
+set block [ord::get_db_block]
 set port_buffers {}
 foreach port [get_ports -filter "direction == input" *] {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
-        if {[string match input* [get_name $cell]]} {
+        if {[string match input* [get_name $cell]] && ![[$block findInst [get_name $cell]] isDoNotTouch]} {
             lappend port_buffers $cell
         }
     }
