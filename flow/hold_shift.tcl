@@ -24,6 +24,14 @@ set_propagated_clock [all_clocks]
 # register behind a gate untimed, the crossing's response registers among them. The test enable
 # is set to 0 on the gates alone for this repair, so that the clock passes them as in func.
 set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+
+# CROSSING MARGIN
+# The partition may drive the two clock pins with different transitions, and in shift a slow
+# ring_clk edge against a fast core_clk edge takes up to 6.2 ps from the crossing's hold at FF
+# (10 and 25 ps). The crossing is therefore repaired to 8 ps more than the rest, on top of the
+# shift constraints' 8 ps of hold uncertainty.
+set_clock_uncertainty -hold 16 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_clock_uncertainty -hold 16 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 estimate_parasitics -placement
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cells_before [llength [get_cells *]]
