@@ -9,13 +9,19 @@ source flow/corners.tcl
 source flow/reports.tcl
 source flow/clocks.tcl
 
+# The port budgets count from the register nearest the tree's mean arrival, so the routed wires
+# are extracted before the constraints are read, as sign-off reads them.
 set ::clock_tree_built 1
+read_extracted $out
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # MISSES ON THE ROUTED DESIGN
-# Setup at SS, hold at both corners and the design rules, on extracted wires.
+# Setup at SS, hold at both corners and the design rules, on extracted wires. Hold counts as
+# missed below 10 ps: the block keeps 6 ps for the flat timing of its parent, and this extraction
+# has read up to 2 ps above sign-off's.
+set hold_floor 10.0
 proc count_misses {} {
     read_extracted $::out
     with_output_to_variable text {report_worst_slack -max -digits 3}
@@ -24,7 +30,7 @@ proc count_misses {} {
     regexp {worst slack min (\S+)} $text -> hold
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     set electrical [regexp -all -line {VIOLATED} $text]
-    list [expr {$setup < 0.0}] [expr {$hold < 0.0}] $electrical $setup $hold
+    list [expr {$setup < 0.0}] [expr {$hold < $::hold_floor}] $electrical $setup $hold
 }
 lassign [count_misses] setup_miss hold_miss electrical setup hold
 set report [open $out/eco.rpt w]
@@ -34,12 +40,35 @@ if {!$setup_miss && !$hold_miss && !$electrical} {
 }
 
 # ECO ROUNDS
-# Only where something misses: the fillers come out, the repairs run on the extracted wires, and
-# the nets of new, resized or moved cells lose their wires and are routed again. A round can leave
-# a new miss on a rerouted net, so up to three are run.
+# Only where something misses: the fillers come out, the repairs run, and the nets of new,
+# resized or moved cells lose their wires and are routed again. A round can leave a new miss on a
+# rerouted net, so up to three are run.
 set round 0
 while {($setup_miss || $hold_miss || $electrical) && $round < 3} {
     incr round
+
+    # HOLD ENDPOINTS
+    # Taken on the extracted wires, before the estimate replaces them. Each endpoint under the
+    # floor gets one delay cell at its pin, sized to the shortfall, if its setup can spare the
+    # cell's delay at SS.
+    set hold_fixes {}
+    if {$hold_miss} {
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 500 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            set shortfall [expr {$hold_floor - [get_property $path slack]}]
+            set setup_slack [get_property $pin slack_max]
+            set cell [expr {$shortfall <= 10.0 ? "HB1xp67_ASAP7_75t_R" : $shortfall <= 20.0 ? "HB2xp67_ASAP7_75t_R" : "HB3xp67_ASAP7_75t_R"}]
+            if {$setup_slack < 60.0} {
+                puts $report [format "round %d hold_kept %s shortfall_ps %.1f setup_ps %.1f" $round [get_full_name $pin] $shortfall $setup_slack]
+                continue
+            }
+            lappend hold_fixes [list [get_full_name $pin] $cell $shortfall]
+        }
+    }
+    if {![llength $hold_fixes] && !$setup_miss && !$electrical} {
+        break
+    }
+
     set places {}
     foreach inst [$block getInsts] {
         dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -64,9 +93,11 @@ while {($setup_miss || $hold_miss || $electrical) && $round < 3} {
     if {$setup_miss} {
         repair_timing -setup -setup_margin 2
     }
-    if {$hold_miss} {
-        unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-        repair_timing -hold -hold_margin 2
+    unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+    foreach fix $hold_fixes {
+        lassign $fix pin cell shortfall
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_hold_$round -net_name eco_hold_${round}_net
+        puts $report [format "round %d hold_cell %s %s shortfall_ps %.1f" $round $cell $pin $shortfall]
     }
     detailed_placement
 

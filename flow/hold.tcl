@@ -24,13 +24,14 @@ unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set cells_before [llength [get_cells *]]
 
 # DATA INPUTS
-# The acc_ and ring_in_ inputs go straight to their capture registers. On the route their hold
-# came out up to 15 ps below this estimate, which takes the wire from the port buffer as 10 ps
-# slower than it is and the capture branch as a few ps earlier. These paths have hundreds of ps
-# of setup slack, so the repair takes the inputs 16 ps earlier than their budget, in this session
-# only.
+# The acc_, ring_in_ and scan_in inputs go straight to their capture registers. On the route their
+# hold came out up to 15 ps below this estimate, which takes the wire from the port buffer as
+# 10 ps slower than it is and the capture branch as a few ps earlier. These paths have hundreds of
+# ps of setup slack, so the repair takes the inputs 16 ps earlier than their budget, in this
+# session only.
 set_input_delay {*}[at_mean_arrival core_clk] -min -16 [get_ports acc_*]
 set_input_delay {*}[at_mean_arrival ring_clk] -min -16 [get_ports ring_in_*]
+set_input_delay {*}[at_mean_arrival core_clk] -min -16 [get_ports scan_in*]
 
 # The input buffers at the ports are held, because the repair would otherwise turn them into
 # delay cells that can't drive the wire to their registers, and later slew repair turns those
