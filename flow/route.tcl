@@ -26,7 +26,8 @@ check_placement -verbose
 # VIOLATIONS BESIDE MACRO PINS
 # The router can leave a few violations beside a macro's pins that its new starts do not open.
 # The nets of every pin of that macro within a window of each violation lose their wires and are routed
-# again around the rest of the route. The window widens in each of up to three rounds.
+# again around the rest of the route. The window widens in each of up to three rounds. A route
+# left with more than 60 violations is too crowded to mend this way and stops the flow.
 proc read_violations {file} {
     set found {}
     if {![file exists $file]} {
@@ -50,7 +51,7 @@ set units [$block getDbUnitsPerMicron]
 set violations [read_violations $out/drc.rpt]
 set report [open $out/macro_pin_violations.rpt w]
 puts $report "round 0 violations [llength $violations]"
-for {set round 1} {$round <= 3 && [llength $violations] > 0 && [llength $violations] <= 20} {incr round} {
+for {set round 1} {$round <= 3 && [llength $violations] > 0 && [llength $violations] <= 60} {incr round} {
     set window [expr {1.0 * $round}]
     set nets {}
     foreach violation $violations {
