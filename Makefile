@@ -494,6 +494,35 @@ equiv_placed: $(BUILD)/place/place.odb
 	EQUIV_NETLIST=$(BUILD)/place/osb.v EQUIV_NAME=placed \
 		$(EQUIV_RUN) $(BUILD) $(PLATFORM_DIR) $(RTL) macros/fakeregfile_128x64.v
 
+# SUPPLY DROP BY LAYER
+# From sign-off's static IR run: the drop per metal layer and via level, from the M9 pins to the
+# worst macro and to the worst other cell on each rail. Each branch takes sign-off's current and
+# the resistance of the grid that sign-off solved, and the traced drop must equal sign-off's. The
+# bad case doubles every current, and the trace must then fail.
+.PHONY: ir_layers ir_layers_bad
+
+IR_LAYERS = $(BUILD)/ir_layers
+IR_TRACE  = python3 scripts/ir_layers.py --supply 0.70 --terminal 'u_macro$$' --others
+
+ir_layers:
+	@mkdir -p $(IR_LAYERS)
+	for net in VDD VSS; do \
+		SO_DIR=$(BUILD)/so NET=$$net OUT=$(IR_LAYERS)/$$net.sp $(OPENROAD) -no_init -no_splash -exit \
+			-threads $(THREADS) scripts/ir_spice.tcl > $(IR_LAYERS)/$$net.log 2>&1 || \
+			{ tail -n 20 $(IR_LAYERS)/$$net.log; exit 1; }; \
+		$(IR_TRACE) --net $$net --netlist $(IR_LAYERS)/$$net.sp --currents $(BUILD)/so/ir/$$net.current.csv \
+			--voltages $(BUILD)/so/ir/$$net.voltage.csv > $(IR_LAYERS)/$$net.txt || \
+			{ cat $(IR_LAYERS)/$$net.txt; exit 1; }; \
+	done
+	cat $(IR_LAYERS)/VDD.txt $(IR_LAYERS)/VSS.txt
+
+ir_layers_bad: ir_layers
+	awk -F, 'BEGIN { OFS = "," } NR > 1 { $$7 = 2 * $$7 } { print }' $(BUILD)/so/ir/VDD.current.csv \
+		> $(IR_LAYERS)/doubled.current.csv
+	! $(IR_TRACE) --net VDD --netlist $(IR_LAYERS)/VDD.sp --currents $(IR_LAYERS)/doubled.current.csv \
+		--voltages $(BUILD)/so/ir/VDD.voltage.csv > $(IR_LAYERS)/bad.txt
+	grep -m 1 'differs from sign-off' $(IR_LAYERS)/bad.txt
+
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the own
 # checks, each of which must also fail on its bad case. All of them run even when one fails.
@@ -504,7 +533,7 @@ signoff: gds handoff
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
-		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad || status=1; \
+		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad || status=1; \
 	exit $$status
 
 # PICTURE

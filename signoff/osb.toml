@@ -128,3 +128,10 @@ plusargs = ["+test=workload +macro_reads=1", "+test=random +seed=1 +macro_reads=
 # POWER
 [power]
 workload = "test=workload"
+
+# GOALS
+# The block keeps its own static drop within half of the limit on each rail and leaves the other
+# half to the partition's grid (Specification, section "Power grid").
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
