@@ -494,6 +494,19 @@ equiv_placed: $(BUILD)/place/place.odb
 	EQUIV_NETLIST=$(BUILD)/place/osb.v EQUIV_NAME=placed \
 		$(EQUIV_RUN) $(BUILD) $(PLATFORM_DIR) $(RTL) macros/fakeregfile_128x64.v
 
+# SCAN ENABLE SLEWS
+# The worst slew at SS on each net of the scan_en tree, from the routed netlist and SPEF, without
+# the modes' case analysis. A report only: sign-off's slew check judges the limit.
+.PHONY: scan_en_slew
+
+scan_en_slew: $(HANDOFF)/osb.v $(HANDOFF)/osb.spef
+	@mkdir -p $(REPORTS)
+	SLEW_NETLIST=$(HANDOFF)/osb.v SLEW_SPEF=$(HANDOFF)/osb.spef $(OPENROAD) -no_init -no_splash -exit \
+		-threads $(THREADS) scripts/scan_en_slew.tcl > $(REPORTS)/scan_en_slew.log 2>&1 || \
+		{ tail -n 20 $(REPORTS)/scan_en_slew.log; exit 1; }
+	grep '^net ' $(REPORTS)/scan_en_slew.log > $(REPORTS)/scan_en_slew.rpt
+	grep -m 1 '^net scan_en driver port' $(REPORTS)/scan_en_slew.rpt
+
 # SUPPLY DROP BY LAYER
 # From sign-off's static IR run: the drop per metal layer and via level, from the M9 pins to the
 # worst macro and to the worst other cell on each rail. Each branch takes sign-off's current and
@@ -533,7 +546,7 @@ signoff: gds handoff
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
-		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad || status=1; \
+		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
 	exit $$status
 
 # PICTURE
