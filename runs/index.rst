@@ -322,12 +322,76 @@ record check holds later runs to it.
      - 0
      - 0
      - 8,846 um2, 54%
+   * - R37
+     - 438da41 with M7 straps of 0.544 um over each register file
+     - GDS; sign-off slack, electrical and IR (slew failed)
+     - +36.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 8,793 um2, 54%
+   * - R38
+     - R37 with the crossing margin in shift and the scan_en buffer marked dont_touch
+     - GDS; sign-off slack and electrical
+     - +31.4
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 8,790 um2, 54%
+   * - R39
+     - R38 with held buffers kept held, scan_in repaired early, the ECO's hold floor at 8 ps
+     - GDS, hand-off views, clock pins; sign-off slack, electrical and IR
+     - +32.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,787 um2, 54%
+   * - R40
+     - R39 with the lockup latches held off the clock tree (not kept)
+     - detailed route stopped at 23 violations; GDS with the cap at 60
+     - +25.6
+     - 0
+     - +10.8
+     - 0
+     - 23, then 0
+     - 8,801 um2, 54%
+   * - R41
+     - R39 with the ECO's floor at 10 ps and the reroute cap at 60 (2f90716)
+     - GDS, hand-off views; sign-off slack, electrical and IR
+     - +32.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,788 um2, 54%
+   * - R42
+     - fd6eb12, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - GDS, hand-off views, whole sign-off run (SIGNOFF PASS), own checks
+     - +32.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,788 um2, 54%
+   * - R43
+     - fd6eb12 with R42's record, ``signoff run ... --release`` on R42's build
+     - release bars (SIGNOFF PASS, record 18 of 18)
+     - +32.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,788 um2, 54%
 
 R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
 routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
 the scripts of R10, a rebuild from synthesis gave the same DEF and netlist as R10, so the flow
-repeats at a fixed thread count. Whole sign-off runs were made on R05, R10, R16, R17, R32 and
-R35, and the release bars on R36. R18 to R31 and R34 were judged by sign-off's timing checks alone. R12 to
+repeats at a fixed thread count. Whole sign-off runs were made on R05, R10, R16, R17, R32, R35
+and R42, and the release bars on R36 and R43. R37 to R41 were judged by sign-off's timing,
+electrical and IR checks alone, and R42 rebuilt R41's views exactly. R18 to R31 and R34 were judged by sign-off's timing checks alone. R12 to
 R15 started from R10's placement, since only the stages from the clock tree on had changed. R16
 and R17 ran ``make signoff`` on a clean checkout and gave R15's reports again, and R17's DEF and
 netlist equal R16's. R35 rebuilt R34's DEF exactly, and R32 R31's.
@@ -356,4 +420,6 @@ Records
    r18_hold_closure
    r34_clock_pins
    r35_release
+   r37_power_grid
+   r42_release
    p01_ci_placement

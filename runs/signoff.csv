@@ -2,16 +2,16 @@ name,figure,value
 osb,bench_array_bits_per_cycle,512
 osb,bench_cycles,10534
 osb,bench_operand_latency_cycles,5
-osb,cell_area_um2,6510.9
+osb,cell_area_um2,6452.67
 osb,core_area_um2,16405.3
 osb,die_area_um2,16975.1
 osb,excepted_endpoints,184
 osb,exceptions,12
-osb,hold_slack_ns,0.008245
+osb,hold_slack_ns,0.009281
 osb,max_delays_ns,0.909
 osb,period_ns,0.909
-osb,power_mw,92.653
-osb,setup_slack_ns,0.044878
+osb,power_mw,92.1354
+osb,setup_slack_ns,0.03773
 osb,synth_cells,36326
 osb,timed_endpoints,32589
-osb,wire_length_um,453434
+osb,wire_length_um,449568
