@@ -9,15 +9,16 @@ the clocks, the resets and scan are on the west edge, and the east edge has no
 pins. Signal pins are on M4 to M7, and the supply enters on M9 straps that span
 the block.
 
-The figures below are from run R34 unless marked otherwise. Run R35, a
-clean-checkout build of the same commit, rebuilt this layout exactly and gives
-the power and IR drop figures. Sign-off timed R34 in both modes at SS, TT and
-FF on the extracted wires with 5% OCV. The worst setup slack was +44.9 ps
-(func, SS, ``wb_ready`` to the clock gate ``u_accum.g_entry[1].u_gate.u_icg``).
-The worst hold slacks at SS, TT and FF were +26.5, +15.2 and +8.6 ps in func
-and +25.1, +15.2 and +8.2 ps in shift. Slew and load capacitance were within
-their limits at every corner. Figures marked *(estimate)* rest on the register
-file's typical-only model.
+These notes describe release 1.1. Its figures are from run R42, ``make
+signoff`` on a clean checkout of the release commit, unless marked R34. Release
+1.1 moved no pin and left the abstract unchanged, so the figures of release
+1.0's layout (R34) that describe pins, obstructions and edges still stand;
+they were not measured again. Sign-off timed R42 in both modes at SS, TT and
+FF on the extracted wires with 5% OCV. The worst setup slack was +37.7 ps
+(func, SS, ``wb_ready`` to ``u_accum.g_entry[2].entry[510]``). The worst hold
+slacks at SS, TT and FF were +27.9, +18.4 and +9.3 ps, the same in func and in
+shift. Slew and load capacitance were within their limits at every corner.
+Figures marked *(estimate)* rest on the register file's typical-only model.
 
 Outline and pins
 ----------------
@@ -194,7 +195,7 @@ to east show both cases at the joint, where two VDD straps lie 1.78 um apart.
 The current per rail is the block's power over the supply, ``I = P / V``, with
 ``P`` from sign-off at the typical corner (0.70 V) on the ``workload`` run. The
 same current returns on VSS. The macros' share of ``P`` is what the register
-file's typical-only model gives (48.6 mW for the eight) plus the 3.5 mW per
+file's typical-only model gives (48.5 mW for the eight in R42) plus the 3.5 mW per
 macro that the specification states and the sign-off configuration adds, so the
 power and all figures derived from it are estimates. The power at SS and FF is
 not measured.
@@ -202,30 +203,41 @@ not measured.
 =================================  ====================  =========================
 Figure (typical corner, workload)  Value                 Source
 =================================  ====================  =========================
-Power per copy                     92.7 mW *(estimate)*  R35, ``power_mw``
-Of which the eight macros          76.6 mW *(estimate)*  R35, ``macro_power_mw``
-Current per rail, per copy         132 mA *(estimate)*   R35, ``P / V``
-Current per M9 strap, 15 per rail  8.8 mA *(estimate)*   R35, ``P / V / 15``
-Current per rail, 528 copies       69.9 A *(estimate)*   R35, ``528 P / V``
+Power per copy                     92.1 mW *(estimate)*  R42, ``power_mw``
+Of which the eight macros          76.5 mW *(estimate)*  R42, ``macro_power_mw``
+Current per rail, per copy         132 mA *(estimate)*   R42, ``P / V``
+Current per M9 strap, 15 per rail  8.8 mA *(estimate)*   R42, ``P / V / 15``
+Current per rail, 528 copies       69.5 A *(estimate)*   R42, ``528 P / V``
 =================================  ====================  =========================
 
-The specification's limit on static drop is 3% of the supply per rail, and it
-holds for the drop from the partition's sources to the cells, shared between
-the two levels. Sign-off measures the block's own drop from ideal sources on
-its M9 pins at 0.70 V, at the workload's power with the specification's 3.5 mW
-per macro. What remains is the partition's, from its sources to the M9 pins,
-with all copies drawing current:
+The static drop must stay within 3% of the supply on VDD and on VSS each, at
+the workload's power with 3.5 mW added for each macro (28 mW for the eight).
+The drop in the partition's grid, from its sources to the block's M9 pins, and
+the drop in the block's grid, from the pins to the cells, add on every path,
+so the 3% is shared between the two levels. The block takes at most half,
+1.5% (10.5 mV at 0.70 V), as sign-off measures it from ideal sources on the
+M9 pins, and the partition's grid the other 1.5% with all 528 copies drawing
+current. Half is what the block can hold with a grid that leaves M7 to its
+signals over the cells, and it gives the partition 10.5 mV, three times the
+3.3 mV that release 1.0's own 2.53% had left it. The sign-off configuration
+holds the block's share as a goal on ``ir_drop_pct``.
 
-====  ============  ============================  ===========================
-Rail  Limit         Block, R35                    Left for the partition
-====  ============  ============================  ===========================
-VDD   3% (21.0 mV)  17.7 mV (2.53%) *(estimate)*  3.3 mV (0.47%) *(estimate)*
-VSS   3% (21.0 mV)  17.4 mV (2.49%) *(estimate)*  3.6 mV (0.51%) *(estimate)*
-====  ============  ============================  ===========================
+Sign-off measures the block's own drop from ideal sources on its M9 pins at
+0.70 V, at the workload's power with the specification's 3.5 mW per macro:
 
-The worst drop of both rails is at the macro ``g_bank[5].u_bank.u_sram.u_macro``
-(x = 79.9 um, y = 32 um). The partition's grid must therefore keep its own
-drop to the pins within 3.3 mV while all 528 copies draw 69.9 A per rail.
+====  ==============  =============================  ======================
+Rail  Block's share   Block, R42                     Partition's share
+====  ==============  =============================  ======================
+VDD   1.5% (10.5 mV)  6.3 mV (0.90%) *(estimate)*    1.5% (10.5 mV)
+VSS   1.5% (10.5 mV)  7.1 mV (1.01%) *(estimate)*    1.5% (10.5 mV)
+====  ==============  =============================  ======================
+
+The partition's share is 10.5 mV from its sources to the M9 pins, with all
+528 copies drawing 69.5 A per rail, or 80 mOhm for each copy's 132 mA if
+every copy is fed on its own. The worst VDD node of R42 lies on the cell rails
+beside ``g_bank[6]`` (x = 134.3 um, y = 47.3 um) and the worst VSS node at
+``g_bank[6]``'s supply pins. ``make ir_layers`` gives the drop to the worst
+macro and cell per metal layer and via level.
 
 Clocks
 ------
@@ -235,25 +247,34 @@ asynchronous to each other in functional mode. The insertion delay is the
 arrival at the block's register clock pins after the clock pin, midway between
 early and late, with the constraints' derates on the extracted parasitics. It
 spans the 6,931 ``core_clk`` and 71 ``ring_clk`` registers, without the clock
-gates and macros. We timed each corner of R34 in a session of its own.
+gates and macros. The project's clock report timed R42 at SS and FF, a session
+per corner, on the hand-off SPEF. These are the insertion delays that the
+partition balances:
 
 ======  ==============================  =======  ==============================  ======
 Corner  ``core_clk`` mean (min to max)  Skew     ``ring_clk`` mean (min to max)  Skew
 ======  ==============================  =======  ==============================  ======
-SS      299.9 ps (290.4 to 310.6)       20.2 ps  327.1 ps (326.5 to 328.7)       2.2 ps
-TT      217.5 ps (209.7 to 226.1)       16.4 ps  231.2 ps (230.5 to 232.7)       2.2 ps
-FF      170.5 ps (163.4 to 178.6)       15.2 ps  178.4 ps (177.6 to 180.0)       2.3 ps
+SS      257.5 ps (242.9 to 279.4)       36.6 ps  267.6 ps (266.5 to 271.1)       4.6 ps
+FF      147.0 ps (138.6 to 161.4)       22.8 ps  145.8 ps (144.8 to 148.9)       4.0 ps
 ======  ==============================  =======  ==============================  ======
+
+Release 1.0's tree was 42 ps longer at SS (299.9 ps, skew 20.2 ps). The tree
+builder chooses the depth of the core_clk tree from the whole placement, and
+in release 1.1 it chose two levels fewer (run records, "R37 to R41", section
+"The core_clk insertion"). A later layout can move the insertion by tens of ps
+in either direction, so the partition takes it from the views of the release
+that it places. TT was not timed by this report in R42; sign-off's mean
+arrival at TT was 185.7 ps for ``core_clk`` and 188.3 ps for ``ring_clk``.
 
 The clock pins accept a transition of 20 to 60 ps at SS and 10 to 25 ps at
 FF (10% to 90%), on either pin whatever the other does. We timed the routed
-block of R34 at both ends of that range at SS and FF in both modes (``make
-clock_pins``, run records "R34: clock pins at the ends of their transition
-range"), and setup and hold held in every session. The tightest is the ring
-crossing in shift at FF with 10 ps on ``core_clk`` and 25 ps on
-``ring_clk``: 2.4 ps of hold. At 30 ps on ``ring_clk`` it keeps 0.9 ps, so
-the range stops at 25 ps. The partition should keep the two pins'
-transitions close in test mode.
+block of R42 at both ends of that range at SS and FF in both modes (``make
+clock_pins``), and setup and hold held in every session with at least 8.9 ps
+of hold. The tightest is the ring crossing in shift at FF with 10 ps on
+``core_clk`` and 25 ps on ``ring_clk``: 8.9 ps, into
+``u_ring_node.u_acknowledge_sync.stage1``. At SS with 20 and 60 ps the
+crossing keeps 14.8 ps. The shift hold stage gives the crossing 8 ps more
+margin than the rest for this case; release 1.0 kept 2.4 ps there.
 
 The port budgets count from the mean arrival at the block's registers, not
 from its clock pin. The partition must therefore deliver the clock to the
@@ -262,8 +283,8 @@ logic, in the dispatcher and in the ring neighbours) at the arrival at the
 block's clock pin plus the block's mean insertion delay of the corner. A
 register clocked in balance with the block's pin loses the whole insertion
 delay, from setup on the block's outputs and from hold on its inputs. On
-``op_`` this leaves 320 - 299.9 = 20 ps at SS. The match must hold at each
-corner, because the insertion delay runs from 170.5 ps at FF to 299.9 ps at
+``op_`` this leaves 320 - 257.5 = 62 ps at SS. The match must hold at each
+corner, because the insertion delay runs from 147.0 ps at FF to 257.5 ps at
 SS. The uncertainties (25 ps for setup and 8 ps for hold on ``core_clk``,
 120 ps and 8 ps on ``ring_clk``) are all that the budgets leave for jitter and
 for the skew between the partition's tree and the block's.
@@ -272,12 +293,11 @@ The timing views carry the block's tree as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on both clock pins, for a partition tree that
 balances macro insertion delays from Liberty. The hand-off constraints refer
 the budgets to one register in place of the mean, picked at SS on the extracted
-wires: the clock pin of ``u_residency.g_entry[21].tile`` for ``core_clk``
-and of ``u_ring_node.ring_out_data[45]`` for ``ring_clk``. Their arrivals lie
-within 2.4 ps and 0.1 ps of the means at the three corners. Sign-off picks its
-own register at each corner (``u_residency.g_entry[19].bf16`` for
-``core_clk`` at SS), whose arrival differs from the hand-off register's by at
-most 2.5 ps.
+wires: the clock pin of ``u_residency.g_entry[26].tag[4]`` for ``core_clk``
+and of ``u_ring_node.ring_out_data[23]`` for ``ring_clk``. Sign-off picks its
+own register at each corner (``g_bank[3].u_bank.write_data[57]`` for
+``core_clk`` at SS). How far the hand-off registers lie from the means at TT
+and FF was not measured for release 1.1.
 
 Port budgets
 ------------
@@ -312,7 +332,7 @@ ports is zero. The budgets assume of the partition:
 - The clocks are balanced as described under `Clocks`_, and cells and nets are
   derated by 5% for on-chip variation, as in the block.
 
-The tightest port path of R34 at sign-off starts at ``wb_ready``, with 44.9 ps
+The tightest port path of R42 at sign-off starts at ``wb_ready``, with 37.7 ps
 to spare at SS. ``scan_en`` is held low in functional mode and high in shift,
 so it is timed in neither (see `Scan`_).
 
@@ -366,14 +386,15 @@ no other node on the same ring uses. It must stay static while ``ring_rst_n``
 is high. The constraints time it as a ring input all the same.
 
 Between chained copies the path runs from a flop of one copy to a flop of the
-next, and the partition times it with the timing views. In the views of R34,
-``ring_out_data`` changes 0.40 to 0.47 ns after the ``ring_clk`` pin at SS
-(20 ps clock slew, 5 fF), and ``ring_in_data`` asks at most 0.31 ns of setup,
-which leaves at least 3.1 ns of the 4 ns period after the uncertainty. Hold is
-closer. At FF ``ring_out_data`` changes 218 to 244 ps after the pin and
-``ring_in_data`` asks 93 to 130 ps of hold (10 ps slews). Bit for bit this
-leaves at least 90 ps for the hold uncertainty and the skew between the
-``ring_clk`` pins of neighbouring copies.
+next, and the partition times it with the timing views. In the views of
+release 1.0 (R34, not measured again for 1.1), ``ring_out_data`` changes 0.40
+to 0.47 ns after the ``ring_clk`` pin at SS (20 ps clock slew, 5 fF), and
+``ring_in_data`` asks at most 0.31 ns of setup, which leaves at least 3.1 ns
+of the 4 ns period after the uncertainty. Hold is closer. At FF
+``ring_out_data`` changes 218 to 244 ps after the pin and ``ring_in_data``
+asks 93 to 130 ps of hold (10 ps slews). Bit for bit this leaves at least 90
+ps for the hold uncertainty and the skew between the ``ring_clk`` pins of
+neighbouring copies.
 
 Scan
 ----
@@ -403,14 +424,13 @@ lockup latch ``scan_lockup_6_0``, the ring flops, the lockup latch
 ``scan_lockup_6_1`` and 805 ``core_clk`` flops. Both latches are
 ``DLLx1_ASAP7_75t_L``, clocked by the clock of the flop ahead of them and open
 while it is low. In shift, sign-off gave R34 at least +4.75 ns of setup on the
-chains (the worst behind ``scan_lockup_6_1``). The worst shift hold, +8.2 ps
-at FF, is on the ring crossing from ``u_ring_node.response_data[15]`` to
-``u_ring_node.ring_out_data[15]``, which shift times with both clocks in
-phase. The closest chain step keeps +8.6 ps at FF, from
-``u_residency.victim[4]`` to the scan input of ``u_residency.victim[2]``. The
-scan shift simulation of the routed netlist is part of ``make signoff``. In
-R35 it shifted 7,518 bits through the eight chains in 1,814 cycles at 100 MHz
-and passed.
+chains (the worst behind ``scan_lockup_6_1``). The worst shift hold of R42,
++9.3 ps at FF, is on a chain step from ``u_accum.g_entry[2].entry[475]`` to
+the scan input of ``u_accum.g_entry[3].entry[16]``. The ring crossing, which
+shift times with both clocks in phase, keeps more (see `Clocks`_ for its hold
+at the ends of the clock-pin range). The scan shift simulation of the routed
+netlist is part of ``make signoff``. In R42 it shifted 7,518 bits through the
+eight chains in 1,814 cycles at 100 MHz and passed.
 
 The tester drives ``core_clk`` and ``ring_clk`` in phase at 10 ns (100 MHz),
 applies ``scan_in`` and strobes ``scan_out`` at 40% of the period, as the
@@ -420,9 +440,13 @@ time every path with both clocks in phase, the functional paths between the
 two domains included, so a capture edge at 10 ns is covered except on paths
 that the constant ``scan_en`` turns off in shift.
 
-``scan_en`` is a constant in both modes, so its changes are not timed. We
-timed it on R34 as an input on ``core_clk`` with the shift constraints, in a
-session per corner:
+``scan_en`` is a constant in both modes, so its changes are not timed. Its port
+buffer is a BUFx12, held through every repair after the clock tree stage, and
+``make scan_en_slew`` gives the slew on each net of its tree at SS with the
+modes' case analysis lifted: in R42 the buffer's net reaches 53.2 ps at its
+worst load, and no net of the tree exceeds 155.2 ps (limit 320 ps). We timed
+its changes on R34, release 1.0's layout, as an input on ``core_clk`` with the
+shift constraints, in a session per corner, and did not repeat this for 1.1:
 
 ====================================================  ========  ========
 Figure                                                SS        FF
@@ -449,9 +473,10 @@ compressed with ``gzip -n``, and the router's banner line is replaced by
 the netlist and the parasitics are too large to commit. ``make handoff`` builds
 them in ``build/osb/handoff``, and ``views/MANIFEST.sha256`` holds their
 checksums, which ``sha256sum -c`` checks there. Sign-off's ``[[rebuilt]]``
-check holds ``views/`` equal to what ``make views`` builds. In R34 every
+check holds ``views/`` equal to what ``make views`` builds. In R42 every
 committed view equalled the built one byte for byte, and the manifest matched
-the run's GDS, netlist and parasitics.
+the run's GDS, netlist and parasitics. The abstract is the same file as in
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +535,8 @@ Timing views against the netlist
 beside the routed netlist and its parasitics, a session per corner. A
 flip-flop of the kit (``DFFHQNx1_ASAP7_75t_R``) drives or captures each of the
 2,106 ports that the functional constraints delay, and the netlist's inputs get
-the slew that the flop gives the view's pin (23.1 to 78.6 ps at SS, 10.7 to
-35.6 ps at FF in R34). For each port and edge it compares the setup and hold
+the slew that the flop gives the view's pin (22.6 to 94.8 ps at SS, 10.5 to
+42.4 ps at FF in R42). For each port and edge it compares the setup and hold
 requirements and the late and early clock-to-output times. A port that is
 missing from the abstract, the view or the netlist, or whose path is
 unconstrained in either timing, fails.
@@ -519,26 +544,26 @@ unconstrained in either timing, fails.
 The tolerance is asymmetric. The view may be at most 3 ps plus 1% of its time
 more optimistic than the netlist, since the partition would close paths on it
 that fail flat. It may be at most 30 ps more pessimistic, which costs the
-partition margin but fails no path. The slow and fast views of R34 passed on
+partition margin but fails no path. The slow and fast views of R42 passed on
 every port, and the typical view is not checked.
 The largest differences of each group, view less netlist, were:
 
 ================  =========  ========  =========  ========
 Inputs            Setup, SS  Hold, SS  Setup, FF  Hold, FF
 ================  =========  ========  =========  ========
-``fill_byte_en``  +16.6 ps   +24.6 ps  +7.3 ps    +13.7 ps
-``fill_data``     +11.7 ps   +15.8 ps  +5.9 ps    +8.1 ps
-``fill_row``      +10.0 ps   +5.2 ps   +0.9 ps    +2.8 ps
-``fill_valid``    +0.1 ps    +15.1 ps  0.0 ps     +8.4 ps
-``ring_in_data``  +8.1 ps    +14.9 ps  +3.7 ps    +7.4 ps
-``ring_id``       +5.1 ps    +14.2 ps  +2.5 ps    +7.2 ps
-``wb_ready``      +0.3 ps    +6.6 ps   -0.1 ps    +3.6 ps
+``fill_byte_en``  +17.8 ps   +26.7 ps  +8.7 ps    +13.6 ps
+``fill_data``     +11.8 ps   +15.7 ps  +5.6 ps    +8.3 ps
+``fill_row``      +0.8 ps    +9.1 ps   +0.4 ps    +5.4 ps
+``fill_valid``    +0.1 ps    +15.1 ps  -0.1 ps    +8.5 ps
+``ring_in_data``  +9.4 ps    +14.3 ps  +4.4 ps    +7.1 ps
+``ring_id``       +5.5 ps    +14.1 ps  +2.7 ps    +7.1 ps
+``wb_ready``      -0.1 ps    +6.7 ps   -0.1 ps    +3.8 ps
 ================  =========  ========  =========  ========
 
 A positive difference is pessimistic here. Every other group lies within
 1.0 ps of the netlist, except the early clock-to-output time of ``dop_ready``
-at SS. The view gives it 2.3 ps later than the netlist, which is the largest
-optimistic difference, against a limit of 6.9 ps.
+at SS. The view gives it 1.5 ps later than the netlist, which is the largest
+optimistic difference, well inside the limit of 3 ps plus 1%.
 
 The pessimism comes from the router's view writer, which takes the early
 delays of cells with conditional timing groups longer than OpenSTA does. The
@@ -551,14 +576,13 @@ views may add delay cells on these ports that flat timing with ``osb.v`` and
 What sign-off did not check
 ---------------------------
 
-Sign-off of R34 ran its timing and electrical checks only
-(``SIGNOFF PARTIAL``), with the notes that paths through ``fakeregfile_128x64``
-are estimates because its timing views are typical only, and that neither
-Liberty nor the constraints limit fanout. R35 ran the whole command on the same
-layout and gave ``SIGNOFF PASS``. The limits of its layout and deck checks
-belong to the kit and to the command:
+Sign-off of R42 ran the whole command and gave ``SIGNOFF PASS``, with the notes
+that paths through ``fakeregfile_128x64`` are estimates because its timing
+views are typical only, and that neither Liberty nor the constraints limit
+fanout. The limits of its layout and deck checks belong to the kit and to the
+command:
 
-- The DRC deck ran on 36 of the die's 176 windows of 10 um. The 27,361 markers
+- The DRC deck ran on 36 of the die's 176 windows of 10 um. The 28,988 markers
   in 16 rules that stock blocks also break were counted and not judged.
 - The kit has no antenna rules, so the antenna check was not applicable.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the

@@ -1,6 +1,173 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the RTL of release 1.0 (05f4f02) and its targets, and changes
+the layout in three places: each register file is fed from M8 by M7 straps of
+its own, hold is closed to at least 6 ps at every corner and at both ends of the
+clock-pin range, and the ``scan_en`` port buffer keeps the size that the clock
+tree stage gives it. The block now takes at most 1.5% of the static drop on
+each rail and leaves the other 1.5% to the partition (*Specification*, section
+"Power grid").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - RTL
+     - Frozen at commit 05f4f02, as in release 1.0
+   * - Layout, flow scripts and views
+     - Commit fd6eb12
+   * - Sign-off
+     - Run R42, ``make signoff`` on a clean checkout of fd6eb12: SIGNOFF PASS (28 passed), with the goal of 1.5% on ``ir_drop_pct``; own checks pass and their bad cases fail
+   * - Release bars
+     - Run R43, ``signoff run signoff/osb.toml --release`` on R42's build with R42's record: SIGNOFF PASS (30 passed, record 18 of 18)
+   * - Run records
+     - "R37 to R41: the register files' supply, hold at the clock-pin range, the scan_en root", and "R42 and R43: release 1.1"
+   * - Integration notes
+     - ``doc/integration.rst``
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- **M7 straps over the register files** (7e68287). Each macro draws 13.7 mA
+  per rail, and in 1.0 that current ran up to 10 um along 0.288 um M6 straps
+  to the nearest M7 strap: M6 took 7.8 of the 17.7 mV at the worst macro.
+  Two pairs of 0.544 um M7 straps over each macro now join it to M8. They
+  take about a quarter of M7 over the macros and none over the cells.
+- **scan_en port buffer held** (8a227c0). The hold stage released every input
+  port buffer after its repair, the scan_en root among them, and the repair at
+  global route then sized it back to BUFx2. It stays BUFx12 now.
+- **Hold on the ring crossing** (820cde9). The shift hold stage repairs the
+  paths between ``core_clk`` and ``ring_clk`` to 8 ps more than the rest, for
+  the end of the clock-pin range where a slow ``ring_clk`` edge meets a fast
+  ``core_clk`` edge.
+- **Hold floor on the routed layout** (b670f1f). The ECO counts hold under
+  10 ps as a miss and puts one delay cell at each such endpoint, and the hold
+  stage repairs the ``scan_in`` inputs 16 ps early, as it did ``acc_`` and
+  ``ring_in_``.
+- **Reroute rounds** (200fced). The route stage mends up to 60 violations
+  left by the detailed route, where it took 20.
+- **Goal and trace of the drop** (2f90716). ``signoff/osb.toml`` holds
+  ``ir_drop_pct`` to 1.5, and ``make ir_layers``, part of ``make signoff``,
+  traces sign-off's drop per layer to the worst macro and cell.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 is run R35 and release 1.1 run R42, both ``make signoff`` on a
+clean checkout. Hold at the clock-pin range is from ``make clock_pins`` on
+R34 (the layout of R35) and on R42.
+
+==========================================  =======================  =======================
+Figure                                      1.0                      1.1
+==========================================  =======================  =======================
+Static drop VDD, sign-off                   17.7 mV (2.53%)          6.3 mV (0.90%)
+Static drop VSS, sign-off                   17.4 mV (2.49%)          7.1 mV (1.01%)
+Worst macro / worst cell, VDD               17.7 / 8.9 mV            6.3 / 6.3 mV
+Worst macro / worst cell, VSS               17.4 / 9.2 mV            7.1 / 6.8 mV
+Setup at SS, func                           +44.9 ps                 +37.7 ps
+Hold func, SS / TT / FF                     +26.5 / +15.2 / +8.6 ps  +27.9 / +18.4 / +9.3 ps
+Hold shift, SS / TT / FF                    +25.1 / +15.2 / +8.2 ps  +27.9 / +18.4 / +9.3 ps
+Hold at the range's ends, FF / SS (worst)   +2.4 / +9.0 ps           +8.9 / +14.8 ps
+core_clk insertion mean at SS / FF          299.9 / 170.5 ps         257.5 / 147.0 ps
+core_clk skew at SS                         20.2 ps                  36.6 ps
+Overflow after global route                 0                        0
+First routes short of tracks                5,113                    5,346
+Power on the workload (typical corner)      92.7 mW                  92.1 mW
+scan_en port buffer, slew on its net at SS  BUFx2, 240.1 ps          BUFx12, 53.2 ps
+Placed cells, cell area with macros         47,176, 8,846 um2        46,539, 8,788 um2
+==========================================  =======================  =======================
+
+Views
+~~~~~
+
+The LEF is unchanged: the new straps lie inside the blocked M1 to M8 of the
+abstract, and the pins did not move.
+
+``make views`` on a clean checkout of fd6eb12 builds these files, and R42's
+``rebuilt`` check found every committed file equal to the built one. The GDS,
+the netlist and the SPEF are rebuilt by ``make handoff``, and
+``views/MANIFEST.sha256`` holds their checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - File
+     - Contents
+     - SHA-256
+   * - ``osb.lef.gz``
+     - Abstract: pins, M1 to M8 blocked, M9 supply pins (unchanged)
+     - ``07733268c194dbc625859a9e8e61254891bf646df654b57d1aec5ae52fe9118e``
+   * - ``osb_slow.lib.gz``
+     - Timing view at SS, 0.63 V, 100 C
+     - ``f837b31e6b90ccb2cd8be880f79141e357efcf08f0f7bb1a3f8733d639c5eded``
+   * - ``osb_typical.lib.gz``
+     - Timing view at TT, 0.70 V, 25 C
+     - ``c16a51e6dcacb9cf34feff1243865de498bbec1cd90a2c7c969db7aabbd9daf2``
+   * - ``osb_fast.lib.gz``
+     - Timing view at FF, 0.77 V, 0 C
+     - ``a5c3fbb9d0af3459d7e23658d68e46b341c688494decacd27dfcf6f835867511``
+   * - ``osb_func.sdc.gz``
+     - Constraints, functional mode
+     - ``79c5c8d2b95b403b5ea8c2c910e8fe5e4b949b15f15f3ed7c2d56174e94719aa``
+   * - ``osb_shift.sdc.gz``
+     - Constraints, scan shift
+     - ``bf3afbeec37e2191b98f03f66e76a3824c104decf848662c1e49a964dbdf69ad``
+   * - ``MANIFEST.sha256``
+     - Checksums of the three views below
+     - ``46e64f45f8b32792827fac151db389edff3f7e5ac3ba1f64f24e164bb0e9fdf3``
+   * - ``osb.gds`` (not committed)
+     - Layout, cells merged, register files as empty cells
+     - ``bf76cfbba87baa327bc76811f0597550d27eea3eb71b11e1f027340cf3fc50ed``
+   * - ``osb.v`` (not committed)
+     - Routed netlist with the scan chains
+     - ``6d48393b4ea1d0dc514799ed09c538f4b54d2ffcd5ccbc05d7a5ff5d8f8c420a``
+   * - ``osb.spef`` (not committed)
+     - Parasitics from ASAP7's one set of extraction rules, for every corner
+     - ``7dbed867070048f837221b3389734bd0eb0ccc174d51162d1db379d9a6564f3b``
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Each was measured in the run named.
+
+- The thinnest hold is +9.3 ps at FF in both modes (R42), and +8.9 ps on the
+  ring crossing at the end of the clock-pin range (``make clock_pins`` on
+  R42). The block keeps 6 ps for flat timing in its parent; no flat run in a
+  parent was made.
+- The core_clk tree is 42 ps shorter at SS than in 1.0 with the same tree
+  stage, because the tree builder chose two levels fewer on this placement.
+  Skew at SS rose to 36.6 ps, and the register files come 43.5 to 53.2 ps
+  ahead of the registers at SS (R42), inside the clock report's 40 to 80 ps
+  but below the specification's 60 ps. A later layout can bring the longer
+  tree back.
+- The router's tightest area is over ``g_bank[5]`` at 120% of what detailed
+  routing can fill. With another placement (R40) the route left 23
+  violations there that one reroute round closed; the router named the
+  supply straps over the banks among the causes.
+- The register file has typical timing views only, so paths through it are
+  estimates at SS and FF. Sign-off counts 76.5 mW in the eight macros: their
+  Liberty's 48.5 mW plus the configuration's 3.5 mW each, so power and the
+  static drop are overstated by that much (R42).
+- The Liberty views are up to 27 ps pessimistic in hold on the ``fill_``,
+  ``ring_in_``, ``ring_id`` and ``wb_ready`` inputs against the netlist and
+  SPEF (view check of R42), and carry no power data. One SPEF serves every
+  corner.
+- ``scan_en`` transitions are not timed in either mode, and there is no
+  capture mode. The tester's window in the Integration notes was measured on
+  release 1.0's layout and not again.
+- Sign-off's DRC ran on 36 of the die's 176 windows. ASAP7 has no antenna
+  rules and no LVS deck, so LVS traced metal and vias to the pins (R42).
+- Mutant 101 survives. At the release bars only the port bench counts, and
+  mutant 106 survives there too: 90% of the control mutants (R43).
+- The block does not enforce the dispatch contract.
+
 Release 1.0
 -----------
 
@@ -26,7 +193,7 @@ ASAP7 hard macro of 159.57 x 106.38 um that meets 1.1 GHz at SS (0.63 V,
      - ``doc/integration.rst``
 
 Views
------
+~~~~~
 
 The views are in ``views/``, as ``make views`` writes them from the routed
 layout. The GDS, the netlist and the SPEF are not committed: ``make
@@ -74,7 +241,7 @@ the one just built.
      - ``5b9baaceba2e562809196efee72867fae548460929719b695bc7b9910d6e5edc``
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 Each was measured in the run named.
 

@@ -615,16 +615,16 @@ at SS and 10 to 25 ps at FF, measured from 10% to 90% as the ASAP7 Liberty
 measures it, on either pin whatever the other does. Sign-off's port driver,
 a BUFx2 at 5 fF, gives 54.2 and 39.7 ps at SS and 26.5 and 18.9 ps at FF on
 ``core_clk`` and ``ring_clk``. The routed block meets setup and hold in both
-modes at both ends of the range (run records, "R34: clock pins at the ends of
-their transition range"). The range ends where a slow ``ring_clk`` edge with
-a fast ``core_clk`` edge leaves the ring crossing 2.4 ps of hold at FF in
-shift.
+modes at both ends of the range with at least 8.9 ps of hold (``make
+clock_pins`` on run R42). The tightest case is a slow ``ring_clk`` edge with a
+fast ``core_clk`` edge at FF in shift, on the ring crossing, which the shift
+hold stage repairs to 8 ps more than the other paths for this reason.
 
 .. image:: images/osb_clock.png
    :width: 640
-   :alt: Routed clock nets of R34 over the cells and macros
+   :alt: Routed clock nets of R42 over the cells and macros
 
-The routed clock nets of run R34, drawn by ``flow/picture.tcl`` from the
+The routed clock nets of run R42, drawn by ``flow/picture.tcl`` from the
 final DEF. The register files' branch leaves the tree beside the
 ``core_clk`` pin on the west edge.
 
@@ -934,9 +934,9 @@ the budgets above include.
 Figures
 -------
 
-Measured figures are from run R35, ``make signoff`` on a clean checkout of
-commit 438da41 with the RTL of 05f4f02 (run records, "R35 and R36: release
-1.0"), unless a row names another source.
+Measured figures are from run R42, ``make signoff`` on a clean checkout of
+commit fd6eb12 with the RTL of 05f4f02 (run records, "R42 and R43: release
+1.1"), unless a row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -947,13 +947,13 @@ commit 438da41 with the RTL of 05f4f02 (run records, "R35 and R36: release
      - Measured
    * - Placed cells
      - about 48,000
-     - 47,176 placed (47,131 logic cells), 36,326 synthesized, 8 macros
+     - 46,539 placed (46,494 logic cells), 36,326 synthesized, 8 macros
    * - Cell area after the scan swap, flops
      - 6,540 um\ :sup:`2`, about 6,000
      - 5,626 um\ :sup:`2` (floorplan report), 7,000 registers
    * - Utilization
      - 48%
-     - 48.0% at the floorplan, 53.9% routed
+     - 48.0% at the floorplan, 53.6% routed
    * - Operand latency
      - 5 cycles, at most 6
      - 5 cycles (testbench ``workload``)
@@ -962,26 +962,26 @@ commit 438da41 with the RTL of 05f4f02 (run records, "R35 and R36: release
      - 512 (testbench ``workload``)
    * - Setup slack at SS, hold slack at FF
      - not negative
-     - +44.9 ps; +8.6 ps in func, +8.2 ps in shift
+     - +37.7 ps; +9.3 ps in func and in shift
    * - Hold buffers at the macro inputs
      - at most 5 per input
-     - at most 3, none ahead of 637 of 1,152 inputs (own report, run on the final DEF of R34)
+     - at most 2, none ahead of 608 of 1,152 inputs (own report)
    * - Macro clock advance at SS
      - about 60 ps
-     - 57.6 to 66.4 ps (own clock report), all eight macros within 40 to
+     - 43.5 to 53.2 ps (own clock report), all eight macros within 40 to
        80 ps
    * - Clock insertion and skew at SS
      - none
-     - core_clk 299.9 ps mean, 20.2 ps skew; ring_clk 327.1 ps, 2.2 ps
+     - core_clk 257.5 ps mean, 36.6 ps skew; ring_clk 267.6 ps, 4.6 ps
    * - SLVT share
      - at most 28% of cells
-     - 4.15%
+     - 2.68%
    * - Scan chain lengths
      - within 10%
      - 874 to 875 flops in eight chains
    * - Power
      - 28 mW of macros plus logic
-     - 92.7 mW, of which 76.6 mW in the macros (estimate)
+     - 92.1 mW, of which 76.5 mW in the macros (estimate)
    * - Static IR drop, VDD and VSS
-     - at most 3%
-     - 2.53% VDD (17.7 mV), 2.49% VSS (17.4 mV)
+     - at most 3%, of which 1.5% is the block's
+     - 0.90% VDD (6.3 mV), 1.01% VSS (7.1 mV)
