@@ -1,0 +1,1 @@
+include = "signoff/osb.limits.toml"
