@@ -57,7 +57,7 @@ diff -ru a/rtl/osb_regs.v b/rtl/osb_regs.v
      output reg         pause
  );
  
-@@ -25,12 +27,16 @@
+@@ -25,24 +27,62 @@
      localparam FILLS = 4'd3;
      localparam WRITEBACKS = 4'd4;
      localparam OCCUPANCY = 4'd5;
@@ -75,29 +75,7 @@ diff -ru a/rtl/osb_regs.v b/rtl/osb_regs.v
      reg [31:0] stages;
      reg [31:0] fills;
      reg [31:0] writebacks;
-@@ -38,16 +44,50 @@
-     // Only bits that were set before the write are cleared, so an error in the same cycle stays.
-     always @(posedge clk) begin
-         if (rst) begin
--            status <= 7'd0;
-+            status <= 8'd0;
-         end else if (write_status) begin
--            status <= (status & ~reg_wdata[6:0]) | error_set;
-+            status <= (status & ~reg_wdata[7:0]) | {head_stall, error_set};
-         end else begin
--            status <= status | error_set;
-+            status <= status | {head_stall, error_set};
-         end
-     end
  
-     always @(posedge clk) begin
-         if (rst) begin
-+            stall_limit <= 4'd12;
-+        end else if (write_stall_limit) begin
-+            stall_limit <= reg_wdata[3:0];
-+        end
-+    end
-+
 +    // HEAD STALL
 +    // The wait counter counts the cycles in which the operation in L did not leave it, one cycle
 +    // late, restarts when L is empty or an operation has left, and stops at its maximum. Its clock
@@ -124,11 +102,28 @@ diff -ru a/rtl/osb_regs.v b/rtl/osb_regs.v
 +    wire [19:0] count_above = wait_count >> (stall_limit + 5'd4);
 +    wire        head_stall = (stall_limit != 4'd0) & (|count_above);
 +
+     // Only bits that were set before the write are cleared, so an error in the same cycle stays.
+     always @(posedge clk) begin
+         if (rst) begin
+-            status <= 7'd0;
++            status <= 8'd0;
+         end else if (write_status) begin
+-            status <= (status & ~reg_wdata[6:0]) | error_set;
++            status <= (status & ~reg_wdata[7:0]) | {head_stall, error_set};
+         end else begin
+-            status <= status | error_set;
++            status <= status | {head_stall, error_set};
++        end
++    end
++
 +    always @(posedge clk) begin
 +        if (rst) begin
-             pause <= 1'b0;
-         end else if (write_control) begin
-             pause <= reg_wdata[0];
++            stall_limit <= 4'd12;
++        end else if (write_stall_limit) begin
++            stall_limit <= reg_wdata[3:0];
+         end
+     end
+ 
 @@ -83,12 +123,13 @@
      always @* begin
          reg_bad = 1'b0;
