@@ -50,6 +50,10 @@ define layout
 	$(PNR_LOG_GATE) $(dir $@)$(1).log
 endef
 
+# In an ECO's own build (ECO_LAYOUT set), the ECO stage has written the filled database, and the
+# stages before it are not part of that build.
+ifndef ECO_LAYOUT
+
 # SYNTHESIS
 synth: $(BUILD)/synth/osb.v
 
@@ -194,6 +198,8 @@ $(BUILD)/stamps/fill: $(BUILD)/antenna/antenna.odb flow/fill.tcl FORCE
 $(BUILD)/fill/fill.odb: $(BUILD)/stamps/fill
 	$(call layout,fill)
 
+endif
+
 eco: $(BUILD)/eco/eco.odb
 
 $(BUILD)/stamps/eco: $(BUILD)/fill/fill.odb flow/eco.tcl $(REPAIR_INPUTS) FORCE
@@ -319,8 +325,10 @@ clock_report: $(HANDOFF)/osb.lef
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
 
 # The placed design has no tree, so no macro is clocked ahead.
+PLACED_DEF ?= $(BUILD)/place/place.def
+
 check_bad_clock_report: $(HANDOFF)/osb.lef
-	! CLOCK_DEF=$(BUILD)/place/place.def CLOCK_SPEF_SLOW=$(HANDOFF)/osb.spef \
+	! CLOCK_DEF=$(PLACED_DEF) CLOCK_SPEF_SLOW=$(HANDOFF)/osb.spef \
 		CLOCK_SPEF_FAST=$(HANDOFF)/osb.spef CLOCK_REPORT=$(REPORTS)/clocks_bad.rpt \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
 
@@ -538,7 +546,8 @@ ir_layers_bad: ir_layers
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the own
-# checks, each of which must also fail on its bad case. All of them run even when one fails.
+# checks, each of which must also fail on its bad case, for release 1.1 and then for the ECO on
+# its routed layout. All of them run even when one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
@@ -547,6 +556,7 @@ signoff: gds handoff
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
+	$(MAKE) eco1_signoff || status=1; \
 	exit $$status
 
 # PICTURE
@@ -599,3 +609,85 @@ xcheck_bad:
 	! $(SIM_RUN) xcheck_tb $(XCHECK_SOURCES) $(addprefix $(XCHECK)/bad_rtl/,$(notdir $(RTL))) \
 		> $(XCHECK)/xcheck_bad.log 2>&1
 	grep -m 1 -E 'xcheck: (core cycle|ring_out_valid|ring packet)' $(XCHECK)/xcheck_bad.log
+
+# ECO 1: HEAD-STALL REPORT
+# Release 1.2 is release 1.1's routed layout with a functional ECO. The RTL and the bench stay
+# frozen; eco/ holds the change as patches, which make applies to a copy of the RTL, the bench and
+# the design description under $(ECO)/src. The copy is synthesized by the same synthesis script
+# into the reference netlist of the ECO.
+ECO         = $(BUILD)/eco1
+ECO_SRC     = $(ECO)/src
+ECO_RTL     = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+PATCH       = patch -p1 --fuzz=0 --no-backup-if-mismatch -s
+
+.PHONY: eco_src eco_synth
+
+eco_src: $(ECO_SRC)/design.json
+
+$(ECO)/stamps/src: $(RTL) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) FORCE | build
+	$(call stamp,)
+
+$(ECO_SRC)/design.json: $(ECO)/stamps/src
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do $(PATCH) -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -e 's#"rtl/#"$(ECO_SRC)/rtl/#g' -e 's#"tb/#"$(ECO_SRC)/tb/#g' $@
+
+eco_synth: $(ECO)/synth/osb.v
+
+$(ECO)/stamps/synth: $(ECO_SRC)/design.json constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,NUM_BANKS=$(NUM_BANKS) PLATFORM_DIR=$(PLATFORM_DIR) $(shell cat $(ECO_RTL) 2>/dev/null | sha256sum))
+
+$(ECO)/synth/osb.v: $(ECO)/stamps/synth
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) out=$(@D) sdc=constraints/func.sdc banks=$(NUM_BANKS) threads=$(THREADS) \
+		platform=$(PLATFORM_DIR) $(addprefix rtl=,$(ECO_RTL)) > $(@D)/synth.log 2>&1 || \
+		{ tail -n 30 $(@D)/synth.log; exit 1; }
+
+# THE ECO'S NETLIST CHANGE
+# The new synthesized netlist is compared with the routed one register by register; the routed
+# netlist also gives the nets that the change may read. The scan outputs are the layout's own.
+ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+	--lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))) --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+$(ECO)/stamps/patch: $(ECO)/synth/osb.v $(BUILD)/final/osb.def scripts/eco_patch.py FORCE
+	$(call stamp,)
+
+$(ECO)/patch/patch.tsv: $(ECO)/stamps/patch
+	@mkdir -p $(@D)
+	python3 scripts/eco_patch.py --new $(ECO)/synth/osb.v --routed $(BUILD)/final/osb.v --inserted scan_out \
+		$(ECO_LIBS) --out $@ > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
+	@cat $(@D)/patch.log
+
+# THE ECO ON THE ROUTED DATABASE
+# flow/eco1.tcl edits release 1.1's routed database, places and routes the change and fills,
+# which gives the ECO's filled database. Its closure, final database, GDS, views and own checks
+# are the block's own targets, run in the ECO's build folder.
+ECO_MAKE = $(MAKE) BUILD=$(ECO) ECO_LAYOUT=1 RTL="$(ECO_RTL)" PLACED_DEF=$(BUILD)/place/place.def
+
+.PHONY: eco1 eco1_layout eco1_signoff
+
+$(ECO)/stamps/eco1: $(BUILD)/final/osb.def $(ECO)/patch/patch.tsv flow/eco1.tcl $(REPAIR_INPUTS) FORCE
+	$(call stamp,)
+
+$(ECO)/fill/fill.odb: $(ECO)/stamps/eco1
+	@mkdir -p $(ECO)/eco1
+	BUILD=$(ECO) ECO_START=$(BUILD) ECO_PATCH=$(ECO)/patch/patch.tsv $(PNR) $(PNR_FLAGS) \
+		-log $(ECO)/eco1/eco1.log flow/eco1.tcl > /dev/null || { tail -n 30 $(ECO)/eco1/eco1.log; exit 1; }
+	$(PNR_LOG_GATE) $(ECO)/eco1/eco1.log
+
+eco1: $(ECO)/fill/fill.odb
+
+eco1_layout: eco1 eco_src
+	$(ECO_MAKE) gds handoff
+
+# Sign-off of the ECO's layout, and the own checks on it with their bad cases.
+eco1_signoff: eco1_layout
+	status=0; \
+	signoff run signoff/osb_eco1.toml -D build=$(BUILD) --out $(ECO)/so $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO_MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+		xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
+	exit $$status

@@ -7,9 +7,15 @@ BUILD=${TEST_BUILD:-build/test}
 mkdir -p build
 
 # FUNCTION
-# The testbench, coverage and mutants run beside the flow, on cores of their own.
-signoff run signoff/osb.toml --only lock,design,bench,coverage,mutants --out build/test-function -j 4 \
-    > build/test-function.log 2>&1 &
+# The testbench, coverage and mutants run beside the flow, on cores of their own, and then the
+# design and bench checks of ECO 1 on the patched copy, so that its patches keep applying.
+{
+    status=0
+    signoff run signoff/osb.toml --only lock,design,bench,coverage,mutants --out build/test-function -j 4 || status=1
+    make eco_src BUILD=$BUILD || status=1
+    signoff run signoff/osb_eco1.toml -D build=$BUILD --only lock,design,bench --out build/test-eco-function -j 4 || status=1
+    exit $status
+} > build/test-function.log 2>&1 &
 function_job=$!
 
 # FLOW THROUGH PLACEMENT
