@@ -653,13 +653,17 @@ ECO_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,SIMPLE_$(vt)_SS_nldm_211120.
 	OA_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
 	--lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(kind))) --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
+# The held count of the new netlist is built from another adder tree than release 1.1's, and
+# sign-off's equivalence check leaves the two undecided, so the ECO takes the new count as well.
+ECO_TAKE ?= u_residency.held[
+
 $(ECO)/stamps/patch: $(ECO)/synth/osb.v $(BUILD)/final/osb.def scripts/eco_patch.py FORCE
-	$(call stamp,)
+	$(call stamp,ECO_TAKE=$(ECO_TAKE))
 
 $(ECO)/patch/patch.tsv: $(ECO)/stamps/patch
 	@mkdir -p $(@D)
 	python3 scripts/eco_patch.py --new $(ECO)/synth/osb.v --routed $(BUILD)/final/osb.v --inserted scan_out \
-		$(ECO_LIBS) --out $@ > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
+		$(addprefix --take ,$(ECO_TAKE)) $(ECO_LIBS) --out $@ > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; exit 1; }
 	@cat $(@D)/patch.log
 
 # THE ECO ON THE ROUTED DATABASE
@@ -668,7 +672,7 @@ $(ECO)/patch/patch.tsv: $(ECO)/stamps/patch
 # are the block's own targets, run in the ECO's build folder.
 ECO_MAKE = $(MAKE) BUILD=$(ECO) ECO_LAYOUT=1 RTL="$(ECO_RTL)" PLACED_DEF=$(BUILD)/place/place.def
 
-.PHONY: eco1 eco1_layout eco1_signoff
+.PHONY: eco1 eco1_layout eco1_signoff eco1_picture
 
 $(ECO)/stamps/eco1: $(BUILD)/final/osb.def $(ECO)/patch/patch.tsv flow/eco1.tcl $(REPAIR_INPUTS) FORCE
 	$(call stamp,)
@@ -680,6 +684,15 @@ $(ECO)/fill/fill.odb: $(ECO)/stamps/eco1
 	$(PNR_LOG_GATE) $(ECO)/eco1/eco1.log
 
 eco1: $(ECO)/fill/fill.odb
+
+# The ECO stage's cells in red on the final layout, beside the block's own pictures of it.
+eco1_picture: eco1_layout
+	@mkdir -p $(ECO)/picture
+	PICTURE_KIND=eco PICTURE_CELLS=$(ECO)/eco1/added.txt BUILD=$(ECO) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_init -no_splash -exit -threads $(THREADS) -log $(ECO)/picture/eco.log \
+		flow/picture.tcl > /dev/null 2>&1 || { tail -n 30 $(ECO)/picture/eco.log; exit 1; }
+	$(MAGICK) $(ECO)/picture/osb_eco.png -dither None -colors 64 PNG8:$(ECO)/picture/osb_eco.png
+	$(ECO_MAKE) picture
 
 eco1_layout: eco1 eco_src
 	$(ECO_MAKE) gds handoff

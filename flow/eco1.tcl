@@ -199,12 +199,13 @@ foreach fields $connections {
 # The new cone drives the net that the old cone drove, behind any buffers and delay cells on the
 # way to the pin, so the repairs on that way stay. The old cone is then swept.
 set swept {}
-proc sweep {inst} {
-    set todo [list $inst]
+proc sweep {inst {keep {}}} {
+    set todo [list [$inst getName]]
     while {[llength $todo]} {
-        set inst [lindex $todo end]
+        set name [lindex $todo end]
         set todo [lrange $todo 0 end-1]
-        if {[dict exists $::swept [$inst getName]] || ![is_logic $inst]} {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [dict exists $keep $name] || ![is_logic $inst]} {
             continue
         }
         set used 0
@@ -218,8 +219,8 @@ proc sweep {inst} {
                 if {[llength [loads_of $net]] || [llength [$net getBTerms]]} {
                     set used 1
                 }
-            } else {
-                lappend inputs $net
+            } elseif {[lsearch -exact $inputs [$net getName]] < 0} {
+                lappend inputs [$net getName]
             }
         }
         if {$used} {
@@ -234,13 +235,14 @@ proc sweep {inst} {
             }
         }
         odb::dbInst_destroy $inst
-        foreach net $inputs {
+        foreach name $inputs {
+            set net [$::block findNet $name]
             if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
                 odb::dbNet_destroy $net
                 continue
             }
             if {[set driver [driver_of $net]] ne ""} {
-                lappend todo [$driver getInst]
+                lappend todo [[$driver getInst] getName]
             }
         }
     }
@@ -265,14 +267,15 @@ foreach line $lines {
     }
     set old [$driver getInst]
     set old_name [$old getName]
+    set net_name [$net getName]
     $driver disconnect
     foreach iterm [$new getITerms] {
         $iterm disconnect
         $iterm connect $net
     }
     odb::dbNet_destroy $new
-    sweep $old
-    puts $report "redriven $name/$pin net [$net getName] old_driver $old_name"
+    sweep $old $added
+    puts $report "redriven $name/$pin net $net_name old_driver $old_name"
 }
 
 # Copied cells whose output nobody reads are left out.
@@ -640,6 +643,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts $report "added_after_repair [dict size $added]"
+set list [open $out/added.txt w]
+puts $list [join [lsort [dict keys $added]] \n]
+close $list
 write_db $out/repair.odb
 
 # ROUTE

@@ -4,8 +4,8 @@ set kind units
 if {[info exists ::env(PICTURE_KIND)]} {
     set kind $::env(PICTURE_KIND)
 }
-if {$kind ni {units clock}} {
-    error "PICTURE_KIND is '$kind', not units or clock"
+if {$kind ni {units clock eco}} {
+    error "PICTURE_KIND is '$kind', not units, clock or eco"
 }
 set def $build/final/osb.def
 set png $build/picture/osb_$kind.png
@@ -39,6 +39,21 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 if {$kind eq "clock"} {
     # ROUTED CLOCK NETS
     gui::set_display_controls "Nets/Clock" visible true
+    save_image -area [list 0 0 $width $height] -width $pixels $png
+} elseif {$kind eq "eco"} {
+    # CELLS OF AN ECO
+    # The cells that PICTURE_CELLS lists, in red over the macros' outlines.
+    gui::set_display_controls "Layers/*" visible false
+    set list [open $::env(PICTURE_CELLS)]
+    set names [lsearch -all -inline -not -exact [split [read $list] \n] {}]
+    close $list
+    foreach name $names {
+        if {[$block findInst $name] eq "NULL"} {
+            error "no cell $name in $def"
+        }
+        gui::highlight_inst $name 4
+    }
+    puts "picture: [llength $names] cells of the ECO"
     save_image -area [list 0 0 $width $height] -width $pixels $png
 } else {
     # UNITS

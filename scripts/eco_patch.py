@@ -205,6 +205,8 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--routed", required=True)
+    parser.add_argument("--take", action="append", default=[],
+                        help="a register, by the start of its name, whose cone is taken from the new netlist although it computes the same")
     parser.add_argument("--inserted", action="append", default=[],
                         help="an output port that the layout drives and the RTL ties, such as scan_out")
     parser.add_argument("--out", required=True)
@@ -241,6 +243,8 @@ def main():
         if key not in old_points:
             sys.exit(f"eco_patch: {key} has no counterpart in the old netlist")
         if new.evaluate(new_values, net, mask) != old.evaluate(old_values, old_points[key], mask):
+            changed.append(key)
+        elif key[0] == "cell" and any(key[1].startswith(prefix) for prefix in arguments.take):
             changed.append(key)
 
     # NETS TO REUSE
