@@ -10,9 +10,10 @@ def = "$build/final/osb.def"
 gds = "$build/final/osb.gds"
 
 # RELEASE VIEWS
-# The committed hand-off views must equal the ones that make views built from this layout.
+# Release 1.1's hand-off views, kept in views/1.1 since release 1.2, must equal the ones that make
+# views built from this layout.
 [[rebuilt]]
-committed = "views/*"
+committed = "views/1.1/*"
 built = "$build/views/*"
 
 # MODES

@@ -10,10 +10,15 @@ def = "$build/eco1/final/osb.def"
 gds = "$build/eco1/final/osb.gds"
 
 # RELEASE VIEWS
-# The committed hand-off views must equal the ones that make views built from this layout.
+# The hand-off views of release 1.2 in views/ must equal the ones that make views built from the
+# ECO's layout. Release 1.1's stay in views/1.1.
 [[rebuilt]]
-committed = "views/*"
-built = "$build/eco1/views/*"
+committed = "views/*.gz"
+built = "$build/eco1/views/*.gz"
+
+[[rebuilt]]
+committed = "views/MANIFEST.sha256"
+built = "$build/eco1/views/MANIFEST.sha256"
 
 # MODES
 [[mode]]
@@ -143,27 +148,34 @@ max = 1.5
 start = "$build/final/osb.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The change's new registers and its clock gate are new clock sinks. The cells removed are the old
-# cones of the changed read-data and response-status inputs, which the ECO stage swept once the
-# new cones drove their nets (its report lists them).
+# cones of the changed read-data and response-status inputs and of the held count, which the ECO
+# stage swept once the new cones drove their nets (its report, eco1.rpt, lists them).
 except = ["u_regs.wait_count*", "u_regs.stall_limit*", "u_regs.status[7]*", "u_regs.u_count_gate.u_icg",
           "u_ring_node.request_wdata[7]*",
           "_40838_", "_40842_", "_40844_", "_40854_", "_40855_", "_40856_", "_40859_", "_40860_",
-          "_40861_", "_40862_", "_40863_", "_40864_", "_40883_", "_40945_", "_40946_", "_40947_"]
+          "_40861_", "_40862_", "_40863_", "_40864_", "_40883_", "_40945_", "_40946_", "_40947_",
+          "_40996_", "_40997_", "_40998_", "_40999_", "_41000_", "_41001_", "_41002_", "_41003_",
+          "_41004_", "_41005_", "_41006_", "_41007_", "_41008_", "_41009_", "_41010_", "_41011_",
+          "_41012_", "_41013_", "_41014_", "_41015_", "_41016_", "_41017_", "_41018_", "_41019_",
+          "_41020_", "_41021_", "_41022_", "_41023_", "_41024_", "_41025_", "_41026_", "_41027_",
+          "_41028_", "_41029_", "_41030_", "_41031_", "_41032_", "_41033_", "_41034_", "_41035_",
+          "_41036_", "_41037_", "_41038_", "_41039_", "_41040_", "_41041_", "_41042_", "_41043_",
+          "_41044_", "_41045_"]
 reason = "new sinks of the head-stall counter, its clock gate, STALL_LIMIT, HEAD_STALL and request_wdata[7]; cells of the replaced cones"
 
 # ECO GOALS
-# Bounds derived in the run record of the ECO: the resynthesized change has 180 cells (153 in the
-# cones and 27 registers and clock gates), hold repair may add one delay cell on each of the 53 new
-# scan links and data inputs, the old cones of the changed inputs hold 50 cells, and the change
-# touches 322 nets, which the router may double where it moves neighbours.
+# Bounds derived in the run record of the ECO: the resynthesized change has 231 cells (204 in the
+# cones and 27 registers and clock gates), repair may add one cell on each of the 53 new scan
+# links and data inputs, the old cones of the changed inputs hold 135 cells, and the change
+# touches 388 nets, which the router may double where it moves neighbours.
 [[goal]]
 figure = "cells_added"
-min = 180
-max = 233
+min = 231
+max = 284
 
 [[goal]]
 figure = "cells_removed"
-max = 50
+max = 135
 
 [[goal]]
 figure = "cells_moved"
@@ -171,4 +183,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 650
+max = 776
