@@ -364,8 +364,9 @@ foreach {name place} $start_places {
 check_placement -verbose
 
 # CLOCKS
-# A new register or clock gate on a clock port or on a gated clock takes the leaf of that
-# clock's tree nearest to it; the rest of the tree is unchanged.
+# A new register or clock gate on a clock port or on a gated clock takes the net of the nearest
+# flop on that clock's tree, which is a leaf; the rest of the tree is unchanged. Clock gates hang
+# higher in the tree and would clock a register early.
 proc clock_leaves {net} {
     set leaves [list $net]
     set todo [list $net]
@@ -400,7 +401,8 @@ foreach {name inst} $added {
     foreach leaf [clock_leaves $source] {
         foreach iterm [loads_of $leaf] {
             set other [$iterm getInst]
-            if {[$iterm getMTerm] ne [[$other getMaster] findMTerm CLK] || [dict exists $added [$other getName]]} {
+            if {![regexp {^(SDF|DFF)} [[$other getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"
+                    || [dict exists $added [$other getName]]} {
                 continue
             }
             set length [distance $inst $other]
