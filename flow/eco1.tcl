@@ -364,9 +364,9 @@ foreach {name place} $start_places {
 check_placement -verbose
 
 # CLOCKS
-# A new register or clock gate on a clock port or on a gated clock takes the net of the nearest
-# flop on that clock's tree, which is a leaf; the rest of the tree is unchanged. Clock gates hang
-# higher in the tree and would clock a register early.
+# A new register on a clock port or on a gated clock takes the net of the nearest flop on that
+# clock's tree, which is a leaf, and a new clock gate the net of the nearest clock gate, which
+# the tree builder hung higher to make up for the gate's delay. The rest of the tree is unchanged.
 proc clock_leaves {net} {
     set leaves [list $net]
     set todo [list $net]
@@ -396,12 +396,13 @@ foreach {name inst} $added {
     if {$clock eq "NULL"} {
         continue
     }
+    set kind [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? {^ICG} : {^(SDF|DFF)}}]
     set source [$clock getNet]
     set best ""
     foreach leaf [clock_leaves $source] {
         foreach iterm [loads_of $leaf] {
             set other [$iterm getInst]
-            if {![regexp {^(SDF|DFF)} [[$other getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"
+            if {![regexp $kind [[$other getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"
                     || [dict exists $added [$other getName]]} {
                 continue
             }

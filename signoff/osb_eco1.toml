@@ -167,7 +167,7 @@ reason = "new sinks of the head-stall counter, its clock gate, STALL_LIMIT, HEAD
 # Bounds derived in the run record of the ECO: the resynthesized change has 231 cells (204 in the
 # cones and 27 registers and clock gates), repair may add one cell on each of the 53 new scan
 # links and data inputs, the old cones of the changed inputs hold 135 cells, and the change
-# touches 413 nets, which the router may double where it moves neighbours.
+# touches 388 nets, which the router may double where it moves neighbours.
 [[goal]]
 figure = "cells_added"
 min = 231
@@ -183,4 +183,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 826
+max = 776
