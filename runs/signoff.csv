@@ -15,3 +15,19 @@ osb,setup_slack_ns,0.03773
 osb,synth_cells,36326
 osb,timed_endpoints,32589
 osb,wire_length_um,449568
+osb_eco1,bench_array_bits_per_cycle,512
+osb_eco1,bench_cycles,10569
+osb_eco1,bench_operand_latency_cycles,5
+osb_eco1,cell_area_um2,6475.66
+osb_eco1,core_area_um2,16405.3
+osb_eco1,die_area_um2,16975.1
+osb_eco1,excepted_endpoints,194
+osb_eco1,exceptions,12
+osb_eco1,hold_slack_ns,0.009281
+osb_eco1,max_delays_ns,0.909
+osb_eco1,period_ns,0.909
+osb_eco1,power_mw,92.1433
+osb_eco1,setup_slack_ns,0.038527
+osb_eco1,synth_cells,36572
+osb_eco1,timed_endpoints,32695
+osb_eco1,wire_length_um,451488
