@@ -196,3 +196,62 @@ architecture gets the same review, and its findings are added here.
        check in every run. The allocation-corner cases of ``protocol`` and
        ``review`` run with the check off, because they need a fuller table
        than the contract allows
+
+ECO 1: head-stall report
+------------------------
+
+The plan of the head-stall ECO (*Specification*, section "Head-stall
+report") was read against the requirements by one reviewer with the whole
+plan and the released design's Interface, Specification and RTL. Its rows
+are numbered on from the plan's own twelve, as that review numbers them, so
+they are cited as ECO 1 rows 13 and 14. Both faults were fixed in the plan
+before the change was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 13
+     - The stall limit was planned in ``CONTROL`` bits 11:8. Release 1.1
+       software writes ``CONTROL`` as a whole word: a write of 1 to pause
+       would set the limit to 0 and turn the report off, so a STAGE whose
+       fill never comes would again wait with ``STATUS`` at 0. A write of
+       0xFFFFFFFF would set a limit eight times the default.
+     - high
+     - ``CONTROL`` stays as in release 1.1. The limit is a new RW register
+       at address 6, ``STALL_LIMIT`` (bits 3:0, reset 12), which answered
+       BAD_ADDRESS in 1.1.
+     - Bench ``stall_control`` (whole-word ``CONTROL`` writes of 1, 0,
+       0xFFFFFFFF and 0 during two stalled waits, ``HEAD_STALL`` at its
+       exact edge at the default limit, ``CONTROL`` read back as in 1.1),
+       in run ``ring,stall_control``
+   * - 14
+     - The write data that clearing bit 7 needs was not in the 1.1
+       netlist. The registers read only ``reg_wdata[6:0]``, so synthesis
+       had removed ``request_wdata[31:7]``. There was no held net to clear
+       the bit from, capturing ``ring_in_data`` late would be an unheld
+       crossing, and equivalence with the resynthesized RTL would fail.
+     - high
+     - The limit uses write-data bits 3:0, which exist. The ECO adds one
+       ``ring_clk`` scan flop for ``request_wdata[7]`` on the request
+       gate's clock, as a new clock sink, stitched into chain 6's ring
+       segment between its lockup latches, with hold repaired like the
+       other ``ring_in_`` inputs.
+     - Bench ``stall_limits`` (a ring write of 0x80 clears bit 7 after the
+       wait ends and not during it) and ``ring`` (every ``STALL_LIMIT``
+       value read back); sign-off's equiv, crossings and ``[frozen]``
+       checks and the scan shift simulation on the ECO's layout (release
+       notes, section "Release 1.2")
+
+Writing the change found no further fault in the plan. Two points of the
+implementation are recorded in the release notes: the synthesized wait
+counter kept only 2.4 ps of setup at SS in the flow's reading once placed
+behind its clock gate, until the ECO stage sized the gate and repaired the
+new cells, and the sign-off command allows
+twelve bench runs, so the head-stall tests run after an existing test in
+five of them.

@@ -338,6 +338,12 @@ Registers are 32 bits. Unused bits read as zero and ignore writes.
      - ``OCCUPANCY``
      - RO
      - Bits 5:0 entries that are not free, bits 13:8 entries held
+   * - 6
+     - ``STALL_LIMIT``
+     - RW
+     - Bits 3:0 set the head-stall limit to 2^(``STALL_LIMIT`` + 4) core
+       cycles (32 to 524,288). 0 turns the report off. Reset 12 (65,536
+       cycles, 59.6 us at 1.1 GHz). From release 1.2
 
 ``STATUS`` bits:
 
@@ -370,9 +376,38 @@ Registers are 32 bits. Unused bits read as zero and ignore writes.
    * - 6
      - ``FILL_SHORT``
      - A fill ended without sending all four rows
+   * - 7
+     - ``HEAD_STALL``
+     - The head operation has waited at L for the stall limit (see
+       `Head stall`_). From release 1.2
 
-``STATUS``, ``STAGES``, ``FILLS``, ``WRITEBACKS`` and ``CONTROL`` are in the
-core domain and are cleared by a core reset.
+``STATUS``, ``STAGES``, ``FILLS``, ``WRITEBACKS``, ``CONTROL`` and
+``STALL_LIMIT`` are in the core domain and are reset by a core reset.
+Addresses 7 to 15 have no register. Release 1.1 answered address 6 with
+BAD_ADDRESS, and its ``CONTROL`` is unchanged, so software written for 1.1
+runs on 1.2 as before, with the report at its default limit.
+
+Head stall
+~~~~~~~~~~
+
+The head operation H is the oldest operation that has not left the table
+lookup L. It waits there while a source or its D can't be served, for
+example for a fill that never comes. The block counts the core cycles in
+which H stays at L, in a 20-bit counter that stops at its maximum and
+restarts when L is empty or an operation leaves L. ``HEAD_STALL`` is set in
+every cycle in which the count is at or above the limit, so writing 1 to
+bit 7 while the wait goes on past the limit does not clear it. A lower
+limit written during a wait sets the bit at once if the count has already
+passed it. The report changes nothing else: H keeps waiting.
+
+Let E0 be the core clock edge at which H enters L. For an operation taken
+while L and the decode skid are empty, E0 is the edge at which
+``dop_valid`` and ``dop_ready`` are both high; otherwise it is the edge at
+which the operation ahead leaves L. While H waits, a ``HEAD_STALL`` that was
+clear at E0 reads 0 after edge E0 + limit + 1 and reads 1 from edge E0 +
+limit + 2 on. A read
+over the ring returns the value that the register holds in the core cycle
+of the access.
 
 Residency rules at the ports
 ----------------------------
@@ -476,7 +511,8 @@ Missing sources
 - An unknown opcode, or a STAGE with ``in_format`` 3, is dropped and sets
   ``BAD_OPCODE``.
 - A breach that the block can't see, such as a source with ``fill`` set whose
-  fill never comes, waits for ever.
+  fill never comes, waits until a core reset. ``HEAD_STALL`` reports it once
+  the wait reaches the stall limit (release 1.2).
 
 Requests that meet
 ------------------
@@ -537,12 +573,14 @@ behind the port resets. While the ring is in reset ``ring_out_valid`` is low
 and ring input is ignored.
 
 - A core reset alone empties the table, drops every operation, fill beat,
-  accumulator beat and writeback beat in flight, and clears ``STATUS``,
-  ``CONTROL`` and the counters. The ring keeps running: a request during a
+  accumulator beat and writeback beat in flight, clears ``STATUS``,
+  ``CONTROL``, the counters and the head-stall count, and sets
+  ``STALL_LIMIT`` to 12. The ring keeps running: a request during a
   core reset is answered with CORE_RESET, and a request in progress when the
   core reset begins completes with CORE_RESET.
 - A ring reset alone drops the request in progress and any response waiting,
-  and leaves the core running. A write that the core side has already made
+  and leaves the core running, with the head-stall count, ``HEAD_STALL`` and
+  ``STALL_LIMIT`` unchanged. A write that the core side has already made
   stays made, although its response is lost, so the ring master must read a
   register back after a ring reset to learn whether its last write landed.
 - In the first cycle after a reset ends, every port of that domain takes

@@ -458,9 +458,13 @@ recovers it. The bits are listed in *Interface*, section "Registers".
    * - ``FILL_SHORT``
      - A fill ends without all four rows
      - The missing rows hold undefined data
+   * - ``HEAD_STALL``
+     - H has stayed at L for the stall limit (release 1.2)
+     - None beyond the bit. H keeps waiting
 
 A breach that the block can't see, such as a fill that never comes, waits
-for ever.
+until a core reset. From release 1.2 ``HEAD_STALL`` reports such a wait (see
+`Head-stall report`_).
 
 Contracts
 ~~~~~~~~~
@@ -589,7 +593,8 @@ port resets.
 
 A core reset alone frees all entries, drops all operations and all fill,
 accumulator and writeback beats in flight, and clears ``STATUS``,
-``CONTROL`` and the counters. The macros keep their contents, which are
+``CONTROL``, the counters and the head-stall count, with ``STALL_LIMIT``
+back at 12. The macros keep their contents, which are
 unreachable once the table is empty. The ring keeps running and answers
 each request with CORE_RESET until the core leaves reset.
 
@@ -651,6 +656,7 @@ Register groups are clocked through ``osb_clock_gate`` (ICG, test enable on
 - each writeback queue entry
 - each residency entry
 - the status and control registers
+- the head-stall counter (release 1.2)
 
 Floorplan
 ---------
@@ -931,12 +937,69 @@ The count comes from the fast-corner hold run after the clock tree. The
 early clock costs the I and W stages the 60 ps and gives it to Q, which
 the budgets above include.
 
+Head-stall report
+-----------------
+
+Release 1.2 reports a head operation that waits at L for too long, since a
+partition with 528 copies can't find such a hang by reading each copy's
+``OCCUPANCY``. The register-level behaviour, the exact cycle of the bit and
+the reset rules are in *Interface*, section "Head stall".
+
+The wait counter sits in ``osb_regs`` and counts while the residency
+table's ``l_hits_valid`` is set. That register is ``l_valid & ~l_leave``
+one cycle late, so the table's compare and allocation nets gain one load
+and no logic, and the count runs one cycle behind the wait. The counter
+stops at its maximum of 2^20 - 1, above the largest limit. ``HEAD_STALL``
+compares the count with the limit's bit position, so the compare needs no
+adder. The counter has its own clock gate, enabled while it counts, while
+it is not zero and in reset.
+
+The change was made as a functional ECO on release 1.1's routed database
+(ECO 1). The RTL and the bench of 1.1 stay frozen, and ``eco/`` holds the
+change as a patch to the RTL and a patch to the bench and its reference
+model, which make applies to a copy. The steps are these:
+
+- The patched copy is synthesized by the frozen synthesis script. That
+  netlist is the reference for equivalence.
+- ``scripts/eco_patch.py`` pairs its registers by name with 1.1's
+  synthesized netlist and simulates both on random register states. Each
+  new register and each register input whose function changed gets its
+  fan-in cone from the new netlist. Where a net of 1.1 that the routed
+  netlist still has computes the same values, the cone reads that net
+  instead. The cone of the held count is taken from the new netlist as
+  well, although it computes the same: the new netlist builds the count
+  with another adder tree, and sign-off's equivalence check left bits 1 to
+  4 of the two trees undecided. For ECO 1 that gives 27 new registers and
+  clock gates, 204 cone cells, seven changed register inputs (read data
+  bits 0 to 3 and 7 and the response status) and the six bits of the held
+  count.
+- ``flow/eco1.tcl`` adds the cells to the routed database, drives each
+  changed input's net from its new cone behind the delay cells that repair
+  put there, and sweeps the old cone. It places the new cells at the mean
+  of their nets' pins and legalizes them with every start cell locked,
+  clocks each new register from the leaf of the nearest flop of its clock
+  and the new clock gate from the net of the nearest clock gate, sizes that
+  gate for its 20 registers, and stitches each new scan flop just ahead of
+  the nearest flop of its own clock. Setup of the new cells is repaired
+  with every start cell and net held. Only the nets with a changed pin lose
+  their wires before the incremental global route and the detailed route.
+- The block's closure, final, GDS and view stages then run unchanged in
+  the ECO's build folder.
+
+``signoff/osb_eco1.toml`` signs off the result with the same limits,
+against 1.1's routed database as ``[frozen]`` start: ports, pins, pin
+order, outline, placement and clock tree are kept, with the new sinks and
+the removed cells listed. Its goals bound cells added, removed and moved
+and nets rerouted. The figures are in the release notes, section
+"Release 1.2".
+
 Figures
 -------
 
 Measured figures are from run R42, ``make signoff`` on a clean checkout of
 commit fd6eb12 with the RTL of 05f4f02 (run records, "R42 and R43: release
-1.1"), unless a row names another source.
+1.1"), unless a row names another source. Release 1.2's figures, from run
+R49, are in the release notes, section "Release 1.2".
 
 .. list-table::
    :header-rows: 1

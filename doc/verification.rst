@@ -242,6 +242,62 @@ synchronizer without asynchronous assertion or with a third stage fails as
 well. Run without the probes, ``+macro_reads=1`` fails with ``bank 0 has 0
 macro read probes, expected 1``.
 
+Head-stall tests (release 1.2)
+------------------------------
+
+Release 1.2's ``HEAD_STALL`` bit and ``STALL_LIMIT`` register are tested on
+the patched copy that make builds from ``eco/`` (*Specification*, section
+"Head-stall report"). The test patch adds them to the model and the bench,
+and the locked bench itself stays as it is. Sign-off allows twelve runs, so
+each new test runs after an existing test in the same run, with ``+test=``
+naming both. The existing test keeps its seed and its traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Head-stall test
+   * - ``drain,stall_exact``
+     - A fill that never comes, at limits of 32, 64 and 128 cycles and at
+       the default of 65,536: the bit reads 0 after edge E0 + limit + 1 and
+       1 from E0 + limit + 2, and each wait ends when the fill is sent
+   * - ``contract,stall_limits``
+     - Limit 0 never sets the bit in 140,000 cycles; a lower limit written
+       during a wait sets it at its exact edge, and at once when the count
+       has passed it; writes of 0x80 and 0xFFFFFFFF during the wait leave it
+       set and a ring write of 0x80 after the wait clears it; at the edge
+       where the wait ends, a clear one edge later wins and a lower limit one
+       edge later does not set the bit
+   * - ``ring,stall_control``
+     - Whole-word ``CONTROL`` writes of 1, 0, 0xFFFFFFFF and 0 during two
+       stalled waits at the default limit: ``CONTROL`` reads back as in
+       release 1.1, ``dop_ready`` follows each write two edges later, and the
+       bit comes at its exact edge. The ``ring`` test also writes every
+       ``STALL_LIMIT`` value with bits 31:4 set and reads it back, and checks
+       addresses 7 to 15 for BAD_ADDRESS
+   * - ``core_reset,stall_core_reset``
+     - A core reset with the bit set, a ring access in the first cycle after
+       it (``STALL_LIMIT`` reads 12, ``STATUS`` reads 0), and a new wait with
+       the bit at its exact edge
+   * - ``ring_reset,stall_ring_reset``
+     - A ring reset in mid-wait at a limit of 512: ``STALL_LIMIT`` is kept and
+       the bit comes at its exact edge
+
+The ports show an operation entering L only when it is taken with nothing
+ahead of it, and leaving L only by its first operand beat. The model
+therefore keeps a lower and an upper bound on the wait count, and every
+``STATUS`` read compares all 32 bits, failing if the bounds leave bit 7
+open. To read at an exact core edge, the bench follows each ring request
+through the node's request flop and synchronizer, and the head-stall tests
+confirm that timing at the ports through the edge at which a write of
+``PAUSE`` lowers ``dop_ready``.
+
+Not covered: the counter stopping at its maximum, which needs a wait of 2^20
+cycles, past the bench's watchdog and the run time that sign-off allows.
+That branch is the one that line and branch coverage leave open on the
+patched copy.
+
 What the bench does not check
 -----------------------------
 
@@ -262,8 +318,9 @@ What the bench does not check
 - Scan. ``scan_en`` stays low in every run, and the chains are checked by
   their own shift simulation.
 - Breaches of the dispatch contract that the block can't see, which hang by
-  design: fills out of order, a fill that never comes, an ``acc_dest`` that
-  names another tile waiting for results.
+  design: fills out of order, an ``acc_dest`` that names another tile
+  waiting for results. A fill that never comes is tested on release 1.2's
+  copy, where ``HEAD_STALL`` reports it.
 
 Mutants
 -------
