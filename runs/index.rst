@@ -385,6 +385,70 @@ record check holds later runs to it.
      - 0
      - 0
      - 8,788 um2, 54%
+   * - R44
+     - ECO 1 on R42's database, first ECO stage (work tree of 2805972)
+     - ECO and closure to GDS; sign-off failed (26 undriven pins), stopped
+     - +32.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not recorded
+   * - R45
+     - R44 with the outputs connected first
+     - ECO to GDS; sign-off parasitics and hold failed, stopped
+     - +2.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - not recorded
+   * - R46
+     - R45 with the clock gate sized, setup repair of the new cells and escaped register names
+     - ECO to GDS; own equivalence NOT-EQUIVALENT, sign-off stopped
+     - +32.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not recorded
+   * - R47
+     - R46 with the change simulated against the routed netlist (work tree of dca28d1)
+     - ECO to GDS, hand-off views, whole sign-off run (FAIL: equiv undecided), own checks
+     - +32.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,811 um2, 54%
+   * - R48
+     - R47 with the held count's cone taken from the new netlist (f666421), then the new clocks
+       moved (50e15aa, fc08802)
+     - ECO to GDS, hand-off views, sign-off up to its timing audit (stopped), own checks
+     - +32.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not recorded
+   * - R49
+     - fc08802, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - both layouts to GDS and views, both sign-off runs (SIGNOFF PASS), own checks
+     - +32.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,811 um2, 54%
+   * - R50
+     - a3b2dcc with R49's record, ``signoff run signoff/osb_eco1.toml --release`` on R49's build
+     - release bars of the ECO's layout (SIGNOFF PASS, lock 3 of 3, record 18 of 18)
+     - +32.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,811 um2, 54%
 
 R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
 routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
@@ -422,4 +486,6 @@ Records
    r35_release
    r37_power_grid
    r42_release
+   r44_eco1
+   r49_release
    p01_ci_placement
