@@ -9,15 +9,18 @@ the clocks, the resets and scan are on the west edge, and the east edge has no
 pins. Signal pins are on M4 to M7, and the supply enters on M9 straps that span
 the block.
 
-These notes describe release 1.1. Its figures are from run R42, ``make
-signoff`` on a clean checkout of the release commit, unless marked R34. Release
-1.1 moved no pin and left the abstract unchanged, so the figures of release
-1.0's layout (R34) that describe pins, obstructions and edges still stand;
-they were not measured again. Sign-off timed R42 in both modes at SS, TT and
-FF on the extracted wires with 5% OCV. The worst setup slack was +37.7 ps
-(func, SS, ``wb_ready`` to ``u_accum.g_entry[2].entry[510]``). The worst hold
-slacks at SS, TT and FF were +27.9, +18.4 and +9.3 ps, the same in func and in
-shift. Slew and load capacitance were within their limits at every corner.
+These notes describe release 1.2, which is release 1.1's routed layout with
+ECO 1, the head-stall report (see `Head-stall report`_). The ECO moved no pin
+and no cell of release 1.1, kept the outline, the abstract and the clock tree,
+and added 236 cells. Figures marked R49 are from ``make signoff`` on a clean
+checkout of the release commit, which signed off the ECO's layout. The others
+are release 1.1's (R42) or release 1.0's (R34), as marked, and describe pins,
+obstructions, edges, supplies and port times that the ECO did not change; they
+were not measured again. Sign-off timed R49 in both modes at SS, TT and FF on
+the extracted wires with 5% OCV. The worst setup slack was +38.5 ps (func, SS,
+``wb_ready`` to ``u_accum.g_entry[2].entry[510]``). The worst hold slacks at
+SS, TT and FF were +28.1, +18.3 and +9.3 ps, the same in func and in shift.
+Slew and load capacitance were within their limits at every corner.
 Figures marked *(estimate)* rest on the register file's typical-only model.
 
 Outline and pins
@@ -246,16 +249,16 @@ Clocks
 asynchronous to each other in functional mode. The insertion delay is the
 arrival at the block's register clock pins after the clock pin, midway between
 early and late, with the constraints' derates on the extracted parasitics. It
-spans the 6,931 ``core_clk`` and 71 ``ring_clk`` registers, without the clock
-gates and macros. The project's clock report timed R42 at SS and FF, a session
-per corner, on the hand-off SPEF. These are the insertion delays that the
-partition balances:
+spans the 6,956 ``core_clk`` and 72 ``ring_clk`` registers of release 1.2,
+without the clock gates and macros. The project's clock report timed R49 at SS
+and FF, a session per corner, on the hand-off SPEF. These are the insertion
+delays that the partition balances:
 
 ======  ==============================  =======  ==============================  ======
 Corner  ``core_clk`` mean (min to max)  Skew     ``ring_clk`` mean (min to max)  Skew
 ======  ==============================  =======  ==============================  ======
-SS      257.5 ps (242.9 to 279.4)       36.6 ps  267.6 ps (266.5 to 271.1)       4.6 ps
-FF      147.0 ps (138.6 to 161.4)       22.8 ps  145.8 ps (144.8 to 148.9)       4.0 ps
+SS      257.7 ps (243.0 to 279.5)       36.6 ps  267.7 ps (266.4 to 271.7)       5.3 ps
+FF      147.1 ps (136.7 to 161.4)       24.8 ps  145.8 ps (144.8 to 149.3)       4.5 ps
 ======  ==============================  =======  ==============================  ======
 
 Release 1.0's tree was 42 ps longer at SS (299.9 ps, skew 20.2 ps). The tree
@@ -263,17 +266,20 @@ builder chooses the depth of the core_clk tree from the whole placement, and
 in release 1.1 it chose two levels fewer (run records, "R37 to R41", section
 "The core_clk insertion"). A later layout can move the insertion by tens of ps
 in either direction, so the partition takes it from the views of the release
-that it places. TT was not timed by this report in R42; sign-off's mean
-arrival at TT was 185.7 ps for ``core_clk`` and 188.3 ps for ``ring_clk``.
+that it places. ECO 1 hung its new clock gate where the nearest clock gate
+hangs and its other registers on the nearest flop's leaf, and left the rest of
+the tree as it was. TT was not timed by this report in R49; sign-off's mean
+arrival at TT was 185.8 ps for ``core_clk`` and 188.4 ps for ``ring_clk``.
 
 The clock pins accept a transition of 20 to 60 ps at SS and 10 to 25 ps at
 FF (10% to 90%), on either pin whatever the other does. We timed the routed
-block of R42 at both ends of that range at SS and FF in both modes (``make
-clock_pins``), and setup and hold held in every session with at least 8.9 ps
-of hold. The tightest is the ring crossing in shift at FF with 10 ps on
-``core_clk`` and 25 ps on ``ring_clk``: 8.9 ps, into
+block of release 1.2 (the ECO's layout in the work tree's build, which R49
+rebuilt byte for byte) at both ends of that range at SS and FF in both modes
+(``make clock_pins``), and setup and hold held in every session with at least
+9.1 ps of hold. The tightest is the ring crossing in shift at FF with 10 ps on
+``core_clk`` and 25 ps on ``ring_clk``: 9.1 ps, into
 ``u_ring_node.u_acknowledge_sync.stage1``. At SS with 20 and 60 ps the
-crossing keeps 14.8 ps. The shift hold stage gives the crossing 8 ps more
+crossing keeps 15.3 ps. The shift hold stage gives the crossing 8 ps more
 margin than the rest for this case; release 1.0 kept 2.4 ps there.
 
 The port budgets count from the mean arrival at the block's registers, not
@@ -396,12 +402,39 @@ asks 93 to 130 ps of hold (10 ps slews). Bit for bit this leaves at least 90
 ps for the hold uncertainty and the skew between the ``ring_clk`` pins of
 neighbouring copies.
 
+Head-stall report
+-----------------
+
+Release 1.2 reports a head operation that waits too long, so that the
+partition's software can find a copy that hangs without reading every copy's
+``OCCUPANCY``. The register map is in *Interface*, section "Registers".
+
+=================  =======  ====  ========================================================
+Register           Address  Bits  Use
+=================  =======  ====  ========================================================
+``STATUS``         0        7     ``HEAD_STALL``, RW1C and sticky like bits 0 to 6
+``STALL_LIMIT``    6        3:0   Limit 2^(value + 4) core cycles; 0 turns the report off
+=================  =======  ====  ========================================================
+
+``STALL_LIMIT`` resets to 12, which is 65,536 cycles (59.6 us at 1.1 GHz),
+far beyond any wait that traffic within the contracts causes. A copy whose
+``HEAD_STALL`` is set has an operation that has waited at least that long and
+still waits, or waited that long before it moved on. The software reads
+``STATUS`` of each copy, and clears the bit by writing 0x80 to ``STATUS``
+once it has dealt with the copy (usually by a core reset of that copy, which
+also clears the bit and sets the limit back to 12). A write of 0x80 while the
+wait goes on does not clear it. ``CONTROL`` is unchanged from release 1.1 and
+may be written as a whole word as before. Software written for release 1.1
+sees the bit only if it reads ``STATUS`` bit 7, and never writes address 6.
+
 Scan
 ----
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` on the west edge,
 numbered from south to north, with the two ends of a chain within about 5 um of
-each other. The 6,994 scan flops are balanced within 0.1%. Every chain starts
+each other. The 7,020 scan flops of release 1.2 are balanced within 2.1%
+(R49). ECO 1 put its 25 new ``core_clk`` flops into chains 4, 5 and 6 and its
+``ring_clk`` flop into chain 6's ring segment, and changed no chain's ends. Every chain starts
 on a ``core_clk`` register, because the scan ports' budgets count from
 ``core_clk``. Pin positions are y on the west edge, in um.
 
@@ -412,25 +445,25 @@ Chain  Flops                       ``scan_in``  ``scan_out``
 1      874                         18.06, M4    23.06, M6
 2      874                         31.12, M4    35.53, M4
 3      875                         49.17, M6    44.08, M4
-4      874                         57.10, M6    61.97, M6
-5      874                         70.16, M6    73.36, M6
-6      874 and two lockup latches  83.22, M6    88.33, M4
+4      892                         57.10, M6    61.97, M6
+5      880                         70.16, M6    73.36, M6
+6      876 and two lockup latches  83.22, M6    88.33, M4
 7      875                         96.27, M6    96.20, M4
 =====  ==========================  ===========  ============
 
-Chain 6 holds all 68 ``ring_clk`` flops of the chains. From ``scan_in[6]`` it
+Chain 6 holds all 69 ``ring_clk`` flops of the chains. From ``scan_in[6]`` it
 runs through one ``core_clk`` flop (``u_ring_node.response_data[31]``), the
 lockup latch ``scan_lockup_6_0``, the ring flops, the lockup latch
-``scan_lockup_6_1`` and 805 ``core_clk`` flops. Both latches are
+``scan_lockup_6_1`` and 806 ``core_clk`` flops. Both latches are
 ``DLLx1_ASAP7_75t_L``, clocked by the clock of the flop ahead of them and open
 while it is low. In shift, sign-off gave R34 at least +4.75 ns of setup on the
-chains (the worst behind ``scan_lockup_6_1``). The worst shift hold of R42,
+chains (the worst behind ``scan_lockup_6_1``). The worst shift hold of R49,
 +9.3 ps at FF, is on a chain step from ``u_accum.g_entry[2].entry[475]`` to
 the scan input of ``u_accum.g_entry[3].entry[16]``. The ring crossing, which
 shift times with both clocks in phase, keeps more (see `Clocks`_ for its hold
 at the ends of the clock-pin range). The scan shift simulation of the routed
-netlist is part of ``make signoff``. In R42 it shifted 7,518 bits through the
-eight chains in 1,814 cycles at 100 MHz and passed.
+netlist is part of ``make signoff``. In R49 it shifted 7,764 bits through the
+eight chains of release 1.2 in 1,848 cycles at 100 MHz and passed.
 
 The tester drives ``core_clk`` and ``ring_clk`` in phase at 10 ns (100 MHz),
 applies ``scan_in`` and strobes ``scan_out`` at 40% of the period, as the
@@ -473,10 +506,11 @@ compressed with ``gzip -n``, and the router's banner line is replaced by
 the netlist and the parasitics are too large to commit. ``make handoff`` builds
 them in ``build/osb/handoff``, and ``views/MANIFEST.sha256`` holds their
 checksums, which ``sha256sum -c`` checks there. Sign-off's ``[[rebuilt]]``
-check holds ``views/`` equal to what ``make views`` builds. In R42 every
-committed view equalled the built one byte for byte, and the manifest matched
-the run's GDS, netlist and parasitics. The abstract is the same file as in
-release 1.0.
+check holds ``views/`` equal to what ``make views`` builds from the ECO's
+layout. In R49 every committed view equalled the built one byte for byte, and
+the manifest matched the run's GDS, netlist and parasitics. The abstract is
+the same file as in release 1.0. Release 1.1's views are kept in
+``views/1.1``.
 
 .. list-table::
    :header-rows: 1
@@ -576,13 +610,14 @@ views may add delay cells on these ports that flat timing with ``osb.v`` and
 What sign-off did not check
 ---------------------------
 
-Sign-off of R42 ran the whole command and gave ``SIGNOFF PASS``, with the notes
+Sign-off of R49 ran the whole command on the ECO's layout and gave ``SIGNOFF
+PASS``, with the notes
 that paths through ``fakeregfile_128x64`` are estimates because its timing
 views are typical only, and that neither Liberty nor the constraints limit
 fanout. The limits of its layout and deck checks belong to the kit and to the
 command:
 
-- The DRC deck ran on 36 of the die's 176 windows of 10 um. The 28,988 markers
+- The DRC deck ran on 36 of the die's 176 windows of 10 um. The 29,046 markers
   in 16 rules that stock blocks also break were counted and not judged.
 - The kit has no antenna rules, so the antenna check was not applicable.
 - The kit has no LVS deck. LVS traced the metal and vias of the GDS to the

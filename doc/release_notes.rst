@@ -1,6 +1,172 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds the head-stall report to release 1.1: ``STATUS`` bit 7
+``HEAD_STALL`` and the ``STALL_LIMIT`` register at address 6 (*Interface*,
+sections "Registers" and "Head stall"). A breach that the block can't see,
+such as a fill that never comes, used to leave the head operation waiting with
+no ``STATUS`` bit set, and with 528 copies in a GPU such a hang could only be
+found by reading every copy. The change was made as a functional ECO on
+release 1.1's routed database (*Specification*, section "Head-stall report"),
+so every start cell keeps its place and the pins, outline and clock tree are
+unchanged. Software written for 1.1 runs unchanged: ``CONTROL`` is as before,
+and address 6 answered BAD_ADDRESS in 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - RTL
+     - Release 1.1's RTL (05f4f02), frozen, with ``eco/rtl.patch`` applied to a
+       copy by make
+   * - Layout, flow scripts and views
+     - Commit fc08802: release 1.1's layout rebuilt by make, then
+       ``flow/eco1.tcl`` and the block's closure, final and view stages
+   * - Sign-off
+     - Run R49, ``make signoff`` on a clean checkout of fc08802: SIGNOFF PASS (28 passed) for
+       ``osb`` (release 1.1) and SIGNOFF PASS (29 passed, with ``[frozen]`` and the five goals of the ECO) for ``osb_eco1``; own checks pass on
+       both layouts and their bad cases fail
+   * - Release bars
+     - Run R50, ``signoff run signoff/osb_eco1.toml --release`` on R49's build
+       with R49's record (commit a3b2dcc): SIGNOFF PASS (31 passed, lock 3 of 3, record 18 of 18); at the release bars the mutants score 100% and 90% (control), with mutants 101 and 106 surviving as in release 1.1
+   * - Run records
+     - "R44 to R48: ECO 1, the head-stall report", and "R49 and R50: release
+       1.2"
+   * - Integration notes
+     - ``doc/integration.rst``
+
+Changes from 1.1
+~~~~~~~~~~~~~~~~
+
+- **Function** (``eco/rtl.patch``). ``osb_regs`` gains the 20-bit wait
+  counter behind its own clock gate, ``HEAD_STALL`` and ``STALL_LIMIT``. The
+  counter reads the residency table's ``l_hits_valid`` register, which the
+  patch brings out of ``osb_residency``. Bit 7 of the ring write data is now
+  read, so synthesis keeps ``request_wdata[7]``.
+- **Tests** (``eco/tb.patch``). The model and the bench gain the bit and the
+  register, and five head-stall tests run in five of the twelve runs
+  (*Verification*, section "Head-stall tests"). Address 6 is checked as a
+  register and 7 to 15 as BAD_ADDRESS. No other check of the locked bench was
+  removed or loosened.
+- **Layout** (``flow/eco1.tcl``, ``scripts/eco_patch.py``). 236 cells
+  added, 66 removed, none moved, 525 nets rerouted (sign-off's
+  ``[frozen]`` figures of R49). The change itself is 231 cells: 27 registers
+  and clock gates and 204 cells in the cones of the new registers, of seven
+  changed register inputs (read data bits 0 to 3 and 7, and both response
+  status bits) and of the held count, which the ECO takes from the new
+  netlist so that sign-off's equivalence check can decide it (run records,
+  "R44 to R48", section "R47"). One more cell came from the setup repair of the
+  new cells and four delay cells from the closure stage. The new counter's
+  clock gate is an ``ICGx4`` hung where the nearest clock gate hangs, and the
+  other new registers take the leaf of the nearest flop.
+- **Scan**. The 25 new ``core_clk`` flops went into chains 4, 5 and 6 and
+  ``request_wdata[7]`` into chain 6's ring segment between its lockup
+  latches. The chains hold 874 to 892 flops (874 to 875 in 1.1), 7,020 in all.
+- **Views**. ``views/`` holds release 1.2's views, and ``views/1.1`` keeps
+  release 1.1's, which ``signoff/osb.toml`` still holds to its build.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are from run R49, ``make signoff`` on a clean checkout of
+fc08802, which signed off release 1.1's layout (``osb``, equal to R42's) and
+the ECO's (``osb_eco1``). Hold at the clock-pin range is from ``make
+clock_pins`` on R42 and on the ECO's layout in the work tree's build, which
+R49 rebuilt byte for byte. Clock figures are from the own clock report.
+
+==========================================  =======================  =======================
+Figure                                      1.1                      1.2
+==========================================  =======================  =======================
+Setup at SS / TT / FF, func                 +37.7 / +152.5 / +214.9  +38.5 / +153.1 / +214.9
+Hold func and shift, SS / TT / FF           +27.9 / +18.4 / +9.3 ps  +28.1 / +18.3 / +9.3 ps
+Hold at the range's ends, FF / SS (worst)   +8.9 / +14.8 ps          +9.1 / +15.3 ps
+Static drop VDD / VSS, sign-off             6.33 / 7.09 mV           6.32 / 7.08 mV
+core_clk insertion mean at SS / FF          257.5 / 147.0 ps         257.7 / 147.1 ps
+core_clk skew at SS / FF                    36.6 / 22.8 ps           36.6 / 24.8 ps
+Register files ahead at SS                  43.5 to 53.2 ps          43.7 to 53.4 ps
+Power on the workload (typical corner)      92.1 mW                    92.1 mW
+Logic cells, SLVT share                     46,494, 2.68%            46,664, 2.74%
+Scan flops, chain lengths                   6,994, 874 to 875        7,020, 874 to 892
+==========================================  =======================  =======================
+
+Placed cells rose from 46,539 to 46,709 (R49, ``placed_cells``). The logic
+cells and the SLVT share are from the own cell report.
+
+Views
+~~~~~
+
+The LEF is unchanged from release 1.1: the ECO moved no pin and added no
+obstruction. The timing views change with the new registers, and the
+hand-off constraints take a new reference register for the port budgets,
+the one nearest the tree's mean arrival. ``make views`` on a clean checkout
+of fc08802 builds these files, and R49's ``rebuilt`` check found every
+committed file equal to the built one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - File
+     - Contents
+     - SHA-256
+   * - ``osb.lef.gz``
+     - Abstract: pins, M1 to M8 blocked, M9 supply pins (unchanged)
+     - ``07733268c194dbc625859a9e8e61254891bf646df654b57d1aec5ae52fe9118e``
+   * - ``osb_slow.lib.gz``
+     - Timing view at SS, 0.63 V, 100 C
+     - ``e229c136f08f1b088e7157d66f51a457140d045818634222f0b23fa342c3c574``
+   * - ``osb_typical.lib.gz``
+     - Timing view at TT, 0.70 V, 25 C
+     - ``12b4a95c24b1a08cde815eed89841c8344c3703b02602eef28a652a1adf0742a``
+   * - ``osb_fast.lib.gz``
+     - Timing view at FF, 0.77 V, 0 C
+     - ``2d844ec9451e65f29a7a430d167744108914d5da00961ea55e34ba8c0a5d695f``
+   * - ``osb_func.sdc.gz``
+     - Constraints, functional mode
+     - ``e748594fdadf81d0aaace03614dca149ab06a8cc0c0bb6e7d1e11b49b752a308``
+   * - ``osb_shift.sdc.gz``
+     - Constraints, scan shift
+     - ``92e0bbbca24e669c813a9734c8096ae839a57fa33414f291dcae8712aa828c80``
+   * - ``MANIFEST.sha256``
+     - Checksums of the three views below
+     - ``8721f6efb60aa131b086d21eff784622181858b61e5e14f8c31472cee489a14b``
+   * - ``osb.gds`` (not committed)
+     - Layout, cells merged, register files as empty cells
+     - ``934f44092cebfa53ee0ba5ca85d6999fa981254dbfc4afcc6dfeeebda61aae92``
+   * - ``osb.v`` (not committed)
+     - Routed netlist with the scan chains
+     - ``8c4c06409e083b007641495aa9e830d79dd605d50cd1c7946fdc0c5a27ce1d38``
+   * - ``osb.spef`` (not committed)
+     - Parasitics from ASAP7's one set of extraction rules, for every corner
+     - ``253ba24791b1b9aac9a7512a6a9127c05b5ef2d8918f8916d27d9ba6c83129bc``
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Each was measured in the run named, and those of release 1.1 stand.
+
+- The wait counter's stop at its maximum is not tested: it needs a wait of
+  2^20 cycles, past the bench's watchdog and sign-off's run time, and it is
+  the one branch that coverage leaves open on the patched copy (99.5% of
+  branches, R49).
+- Sign-off allows twelve bench runs, so the head-stall tests run after an
+  existing test in five of them, and the runs' names changed on the patched
+  copy (*Verification*, section "Head-stall tests").
+- The ECO rebuilt the held count from the resynthesized netlist although its
+  function did not change, because sign-off's equivalence check left four of
+  its bits undecided against 1.1's adder tree (R47). That added 51 cells and
+  removed 50 in the residency table's area.
+- ``HEAD_STALL`` reports a wait only once the limit has passed, and a wait
+  that ends before the software reads ``STATUS`` still leaves it set. The
+  block keeps no record of which operation waited or for how long.
+- The clock-pin range was timed on the ECO's layout in the work tree's build,
+  which R49 rebuilt byte for byte (``rebuilt`` 7 of 7), not in R49 itself.
+
 Release 1.1
 -----------
 
@@ -92,7 +258,8 @@ abstract, and the pins did not move.
 ``make views`` on a clean checkout of fd6eb12 builds these files, and R42's
 ``rebuilt`` check found every committed file equal to the built one. The GDS,
 the netlist and the SPEF are rebuilt by ``make handoff``, and
-``views/MANIFEST.sha256`` holds their checksums.
+``MANIFEST.sha256`` holds their checksums. Since release 1.2 these files are
+kept in ``views/1.1``.
 
 .. list-table::
    :header-rows: 1
