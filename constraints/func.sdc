@@ -1,7 +1,11 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 
 # CLOCKS
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# A speed grade sets core_period before this file is read. Release 1.1 runs at 909 ps.
+if {![info exists ::core_period]} {
+    set ::core_period 909
+}
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
@@ -77,12 +81,12 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # RESETS
 # rst_n clears osb_reset_sync asynchronously and is released by its two core_clk stages, so only the
 # assertion's arrival at the clear pins counts. It is bounded by one core period; hold has no meaning.
-set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n clears one osb_reset_sync on ring_clk and one on core_clk (the core side of the ring
 # crossing), and is bounded by the shorter period for the same reason.
-set_max_delay 909 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
@@ -90,10 +94,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # write data are held from before the request toggles until the acknowledge returns. A bound of one
 # core period lands every held bit before the second osb_sync stage can pass the request on, at any
 # phase of the two clocks, and keeps the request's skew to its first stage within one edge.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # The acknowledge returns through osb_sync on ring_clk with the read data and status held behind it,
 # so the same bound lands them well inside the two ring periods of that synchronizer.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -74,5 +74,8 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 # RESETS
 # Both resets clear osb_reset_sync asynchronously and are released by its clocked stages, so only the
 # assertion's arrival at the clear pins counts. It keeps the functional bound of one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+if {![info exists ::core_period]} {
+    set ::core_period 909
+}
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

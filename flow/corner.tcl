@@ -17,3 +17,5 @@ source $platform/setRC.tcl
 # CELLS
 # The tiny xp and x1p cells crowd the pins, and DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_*}
+
+source flow/settings.tcl

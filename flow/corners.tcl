@@ -25,3 +25,5 @@ set_wire_rc -clock -layer M5
 # The tiny xp and x1p cells crowd the pins, and DFFHQx4 has no scan twin. The HB delay cells are
 # freed where hold is repaired.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* DFFLQx4_*}
+
+source flow/settings.tcl

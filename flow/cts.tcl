@@ -12,6 +12,66 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
+# CLOCK GATE COPIES
+# A speed grade can share a clock gate's registers among copies of the gate, each taking the
+# registers of one part of the gate's area. A copy drives fewer registers, so the tree below it is
+# shallower and its own clock, at which its enable is checked, comes later. The copies stand beside
+# the gate, so that the enable's net stays short, and each takes the gate's clock, enable and test
+# enable.
+proc split_sinks {items parts} {
+    if {$parts <= 1 || [llength $items] < 2} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set items [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
+    set first [expr {$parts / 2}]
+    set cut [expr {[llength $items] * $first / $parts}]
+    concat [split_sinks [lrange $items 0 [expr {$cut - 1}]] $first] \
+        [split_sinks [lrange $items $cut end] [expr {$parts - $first}]]
+}
+
+set report [open $out/clock_gate_copies.rpt w]
+foreach {pattern copies} [setting clock_gate_copies {}] {
+    set gates [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+    if {![llength $gates]} {
+        error "no clock gate matches $pattern"
+    }
+    foreach gate $gates {
+        set sinks {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        set groups [split_sinks $sinks $copies]
+        lassign [$gate getLocation] x y
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set name "[$gate getName]_copy$index"
+            set copy [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach member $group {
+                [lindex $member 0] disconnect
+                [lindex $member 0] connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+        }
+        puts $report "[$gate getName] registers [llength $sinks] copies [llength $groups] shares [lmap group $groups {llength $group}]"
+    }
+}
+close $report
+
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. The buffers that placement put on it are taken
 # out, and it gets a tree of its own from its port buffer: a BUFx4 for each group of at most 24

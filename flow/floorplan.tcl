@@ -55,7 +55,7 @@ set cell_area [expr {$cell_area + $chains * [master_area $db DLLx1_ASAP7_75t_L]}
 # A 3:2 die, wider than high, whose core holds cells and macros at 48%. The height is a multiple of
 # 0.54 um (two rows), so the width is a whole number of sites, and the core keeps 1.08 um free all
 # round for the pins.
-set utilization 0.48
+set utilization [setting utilization 0.48]
 set margin 1.08
 set core_need [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_need)) / 3.0}]
@@ -184,7 +184,58 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set high [expr {$core_y0 + ($chain + 0.7) * $band}]
     set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] -region left:$low-$high
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude right:* -corner_avoidance 2.16
+
+# A speed grade in the slot of another layout takes that layout's pins from its abstract, shape
+# for shape, so that the partition sees the same abstract. The supply pins come from the grid.
+proc copy_pins {lef} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set file [open $lef rb]
+    set text [encoding convertfrom utf-8 [zlib gunzip [read $file]]]
+    close $file
+    set copied 0
+    set name ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set body {}
+        } elseif {$name ne "" && $line eq "  END $name"} {
+            set body [join $body " "]
+            if {[regexp {USE (POWER|GROUND) ;} $body]} {
+                set name ""
+                continue
+            }
+            if {![regexp {^DIRECTION \w+ ; USE SIGNAL ; PORT LAYER (\S+) ; RECT (\S+) (\S+) (\S+) (\S+) ; END$} \
+                    $body -> layer x0 y0 x1 y1]} {
+                error "pin $name in $lef is not one shape"
+            }
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "the netlist has no port $name for the pin in $lef"
+            }
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+                expr {round($value * $dbu)}
+            }]
+            $pin setPlacementStatus PLACED
+            incr copied
+            set name ""
+        } elseif {$name ne ""} {
+            lappend body {*}[string trim $line]
+        }
+    }
+    set ports [llength [lmap bterm [$block getBTerms] {expr {[[$bterm getNet] isSpecial] ? [continue] : $bterm}}]]
+    if {$copied != $ports} {
+        error "$lef places $copied pins for $ports signal ports"
+    }
+}
+
+set pins_from [setting pins_from ""]
+if {$pins_from eq ""} {
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude right:* -corner_avoidance 2.16
+} else {
+    copy_pins $pins_from
+}
 
 # REPORTS
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]

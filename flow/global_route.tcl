@@ -22,7 +22,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # corners and the changed nets are routed again.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -setup_margin [setting route_setup_margin 5] -skip_buffer_removal
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 detailed_placement

@@ -19,6 +19,7 @@ read_spef $out/osb.spef
 # Written after the tree, so that the port budgets name the register nearest the mean arrival in
 # place of the sign-off helper that found it. The register is picked at SS on the extracted wires,
 # as sign-off picks it there; without the wires the pick sat up to 8.5 ps from the mean.
+source flow/settings.tcl
 set mode $::env(SDC_MODE)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

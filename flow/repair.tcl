@@ -18,7 +18,7 @@ estimate_parasitics -placement
 # SETUP REPAIR
 # scan_en keeps its own tree: its case analysis leaves it out of the repairs here.
 repair_design
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup -setup_margin [setting repair_setup_margin 10] -skip_buffer_removal
 detailed_placement
 improve_placement
 check_placement -verbose

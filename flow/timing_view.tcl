@@ -20,6 +20,8 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $libs/fakeregfile_128x64.lib
 source $platform/setRC.tcl
 
+source flow/settings.tcl
+
 # The constraints are read without the ports' driving cell, which a view writer can count into
 # every arc.
 set ::osb_timing_view 1

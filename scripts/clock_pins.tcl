@@ -125,6 +125,7 @@ if {[llength [lsearch -all -not -exact [dict values $transitions] driver]]} {
 }
 
 # CONSTRAINTS
+source flow/settings.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

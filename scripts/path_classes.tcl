@@ -62,6 +62,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $u
 }
 
 # CONSTRAINTS
+source flow/settings.tcl
+
 # The constraints' own helper propagates the clocks to find the port budgets' reference register.
 # Setting them propagated again would throw that timing away, so only a clock it missed is set.
 set ::clock_tree_built 1
