@@ -60,6 +60,10 @@ set_design_rules -same_polarity
 
 # DESIGN
 read_rtl -top osb -parameter NUM_BANKS=$option(banks) {*}$option(rtl)
+# A speed grade gives its core period, which the constraints read in place of release 1.1's.
+if {[info exists option(core_period)]} {
+    set ::core_period $option(core_period)
+}
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # Synthesis builds against a late derate 5% over the layout's, to keep room for the clock tree's
