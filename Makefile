@@ -10,6 +10,13 @@ RTL          ?= $(sort $(wildcard rtl/*.v))
 
 export BUILD PLATFORM_DIR THREADS
 
+# A speed grade's settings file and mode constraints. Release 1.1 has none.
+GRADE_SETTINGS ?=
+GRADE_SDC      ?=
+PINS_LEF       ?=
+GRADE_INPUTS    = flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_SDC)
+export GRADE_SETTINGS PINS_LEF
+
 .DEFAULT_GOAL := flow
 .DELETE_ON_ERROR:
 
@@ -57,6 +64,20 @@ ifndef ECO_LAYOUT
 # SYNTHESIS
 synth: $(BUILD)/synth/osb.v
 
+# A layout that starts from another build's synthesized netlist (START_SYNTH, that build's synthesis
+# folder) takes a copy of it.
+ifdef START_SYNTH
+
+$(BUILD)/stamps/synth: $(START_SYNTH)/osb.v FORCE | build
+	$(call stamp,)
+
+$(BUILD)/synth/osb.v: $(BUILD)/stamps/synth
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(START_SYNTH)/osb.v $(START_SYNTH)/stages $(START_SYNTH)/vt.rpt $(@D)/
+
+else
+
 $(BUILD)/stamps/synth: $(RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE | build
 	$(call stamp,NUM_BANKS=$(NUM_BANKS) PLATFORM_DIR=$(PLATFORM_DIR))
 
@@ -67,10 +88,13 @@ $(BUILD)/synth/osb.v: $(BUILD)/stamps/synth
 		platform=$(PLATFORM_DIR) $(addprefix rtl=,$(RTL)) > $(@D)/synth.log 2>&1 || \
 		{ tail -n 30 $(@D)/synth.log; exit 1; }
 
+endif
+
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-$(BUILD)/stamps/floorplan: $(BUILD)/synth/osb.v flow/floorplan.tcl flow/corner.tcl constraints/func.sdc FORCE
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/osb.v flow/floorplan.tcl flow/corner.tcl constraints/func.sdc $(GRADE_INPUTS) \
+		$(PINS_LEF) FORCE
 	$(call stamp,)
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/stamps/floorplan
@@ -98,7 +122,7 @@ $(BUILD)/scan/scan.odb: $(BUILD)/stamps/scan
 global_place: $(BUILD)/global_place/global_place.odb
 
 $(BUILD)/stamps/global_place: $(BUILD)/scan/scan.odb flow/global_place.tcl flow/corner.tcl \
-		flow/reports.tcl constraints/func.sdc FORCE
+		flow/reports.tcl constraints/func.sdc $(GRADE_INPUTS) FORCE
 	$(call stamp,)
 
 $(BUILD)/global_place/global_place.odb: $(BUILD)/stamps/global_place
@@ -115,14 +139,14 @@ $(BUILD)/stitch/stitch.odb: $(BUILD)/stamps/stitch
 place: $(BUILD)/place/place.odb
 
 $(BUILD)/stamps/place: $(BUILD)/stitch/stitch.odb flow/place.tcl flow/corner.tcl \
-		flow/reports.tcl constraints/func.sdc FORCE
+		flow/reports.tcl constraints/func.sdc $(GRADE_INPUTS) FORCE
 	$(call stamp,)
 
 $(BUILD)/place/place.odb: $(BUILD)/stamps/place
 	$(call layout,place)
 
 # CLOCK TREE
-REPAIR_INPUTS = flow/corners.tcl flow/reports.tcl flow/clocks.tcl constraints/func.sdc
+REPAIR_INPUTS = flow/corners.tcl flow/reports.tcl flow/clocks.tcl constraints/func.sdc $(GRADE_INPUTS)
 
 cts: $(BUILD)/cts/cts.odb
 
@@ -246,17 +270,17 @@ $(HANDOFF)/osb.gds: $(BUILD)/final/osb.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DESIGN) &: $(BUILD)/final/osb.def flow/handoff.tcl
+$(HANDOFF_DESIGN) &: $(BUILD)/final/osb.def flow/handoff.tcl $(GRADE_INPUTS)
 	@mkdir -p $(@D)
 	$(PNR) $(PNR_FLAGS) -log $(HANDOFF)/handoff.log flow/handoff.tcl > /dev/null || \
 		{ tail -n 30 $(HANDOFF)/handoff.log; exit 1; }
 
-$(HANDOFF)/osb_%.sdc: $(BUILD)/final/osb.def $(HANDOFF)/osb.spef flow/handoff_sdc.tcl constraints/%.sdc
+$(HANDOFF)/osb_%.sdc: $(BUILD)/final/osb.def $(HANDOFF)/osb.spef flow/handoff_sdc.tcl constraints/%.sdc $(GRADE_INPUTS)
 	@mkdir -p $(@D)
 	SDC_MODE=$* $(PNR) $(PNR_FLAGS) -log $(HANDOFF)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null || \
 		{ tail -n 30 $(HANDOFF)/sdc_$*.log; exit 1; }
 
-$(HANDOFF)/osb_%.lib: $(BUILD)/final/osb.def flow/timing_view.tcl constraints/func.sdc
+$(HANDOFF)/osb_%.lib: $(BUILD)/final/osb.def flow/timing_view.tcl constraints/func.sdc $(GRADE_INPUTS)
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) -log $(HANDOFF)/view_$*.log flow/timing_view.tcl > /dev/null || \
 		{ tail -n 30 $(HANDOFF)/view_$*.log; exit 1; }
@@ -364,7 +388,7 @@ CLOCK_PIN_SESSIONS  = $(foreach mode,func shift,\
 	$(foreach core,$(CLOCK_PIN_FAST_PS),$(foreach ring,$(CLOCK_PIN_FAST_PS),fast_$(mode)_$(core)_$(ring)))) \
 	$(foreach corner,slow fast,$(foreach mode,func shift,$(corner)_$(mode)_driver_driver))
 CLOCK_PIN_INPUTS    = $(BUILD)/final/osb.def $(HANDOFF)/osb.spef scripts/clock_pins.tcl flow/clocks.tcl \
-	constraints/func.sdc constraints/shift.sdc
+	constraints/func.sdc constraints/shift.sdc $(GRADE_INPUTS)
 
 # A session's name is CORNER_MODE_CORE_RING, with each transition in ps or the word driver.
 define clock_pin_session
@@ -430,7 +454,8 @@ $(PATH_CLASSES)/path_classes.rpt: $(addprefix $(PATH_CLASSES)/,$(addsuffix .rpt,
 	for session in $(PATH_CLASS_SESSIONS); do sed '/^CLOCK LIMIT/,$$d' $(PATH_CLASSES)/$$session.rpt; echo; done > $@
 	sed -n '/^CLOCK LIMIT/,$$p' $(PATH_CLASSES)/func_slow.rpt >> $@
 
-$(PATH_CLASSES)/%.rpt: $(HANDOFF)/osb.v $(HANDOFF)/osb.spef scripts/path_classes.tcl constraints/func.sdc constraints/shift.sdc
+$(PATH_CLASSES)/%.rpt: $(HANDOFF)/osb.v $(HANDOFF)/osb.spef scripts/path_classes.tcl constraints/func.sdc constraints/shift.sdc \
+		$(GRADE_INPUTS)
 	@mkdir -p $(@D)
 	$(PATH_CLASS_INPUTS) CLASS_MODE=$(firstword $(subst _, ,$*)) CLASS_CORNER=$(lastword $(subst _, ,$*)) \
 		CLASS_REPORT=$@ $(PATH_CLASS_RUN) -log $(@D)/$*.log scripts/path_classes.tcl > /dev/null || \
@@ -546,8 +571,8 @@ ir_layers_bad: ir_layers
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the own
-# checks, each of which must also fail on its bad case, for release 1.1 and then for the ECO on
-# its routed layout. All of them run even when one fails.
+# checks, each of which must also fail on its bad case, for release 1.1, then for the ECO on its
+# routed layout, and then for the 1.2 GHz grade. All of them run even when one fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
@@ -557,6 +582,7 @@ signoff: gds handoff
 	$(MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
 	$(MAKE) eco1_signoff || status=1; \
+	$(MAKE) osb_1200_signoff || status=1; \
 	exit $$status
 
 # PICTURE
@@ -703,4 +729,42 @@ eco1_signoff: eco1_layout
 	signoff run signoff/osb_eco1.toml -D build=$(BUILD) --out $(ECO)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
+	exit $$status
+
+# SPEED GRADE: 1.2 GHZ
+# osb_1200 is release 1.2's function laid out afresh at a core period of 833 ps, by the block's own
+# stages in a build folder of its own, with the grade's settings (flow/osb_1200.tcl) and its mode
+# constraints (constraints/osb_1200.sdc, read ahead of each mode's file). It starts from release
+# 1.2's synthesized netlist, the patched copy synthesized by the block's script.
+GRADE      = $(BUILD)/osb_1200
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE) RTL="$(ECO_RTL)" START_SYNTH=$(ECO)/synth \
+	GRADE_SETTINGS=flow/osb_1200.tcl GRADE_SDC=constraints/osb_1200.sdc PINS_LEF=views/osb.lef.gz \
+	PLACED_DEF=$(GRADE)/place/place.def
+
+.PHONY: osb_1200_place osb_1200_equiv_placed osb_1200_layout osb_1200_signoff osb_1200_picture osb_1200_clock_pins
+
+# What CI runs of the grade: the flow through global placement and the floorplan check.
+osb_1200_place: eco_synth eco_src
+	$(GRADE_MAKE) place check
+
+osb_1200_equiv_placed: osb_1200_place
+	$(GRADE_MAKE) equiv_placed
+
+osb_1200_layout: eco_synth eco_src
+	$(GRADE_MAKE) gds handoff
+
+osb_1200_picture: osb_1200_layout
+	$(GRADE_MAKE) picture
+
+# The clock-pin sessions on the grade's layout, four at a time, as for release 1.1.
+osb_1200_clock_pins: osb_1200_layout
+	$(GRADE_MAKE) -j4 clock_pins
+
+# Sign-off of the grade's layout, and the own checks on it with their bad cases.
+osb_1200_signoff: osb_1200_layout
+	status=0; \
+	signoff run signoff/osb_1200.toml -D build=$(BUILD) --out $(GRADE)/so $(SIGNOFF_FLAGS) || status=1; \
+	$(GRADE_MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
+		scan_en_slew || status=1; \
 	exit $$status

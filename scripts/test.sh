@@ -1,10 +1,14 @@
 #!/bin/sh
 # The project's test: function checks, the flow through detailed placement with its floorplan and
-# scan check, equivalence of the placed netlist with the RTL, and the early sign-off run on it.
+# scan check, equivalence of the placed netlist with the RTL, and the early sign-off run on it, for
+# release 1.1 and for the 1.2 GHz grade.
 set -eu
 THREADS=${THREADS:-8}
 BUILD=${TEST_BUILD:-build/test}
 mkdir -p build
+
+# The patched copy of ECO 1 serves the ECO's function checks and the grade's flow.
+make eco_src BUILD=$BUILD
 
 # FUNCTION
 # The testbench, coverage and mutants run beside the flow, on cores of their own, and then the
@@ -12,7 +16,6 @@ mkdir -p build
 {
     status=0
     signoff run signoff/osb.toml --only lock,design,bench,coverage,mutants --out build/test-function -j 4 || status=1
-    make eco_src BUILD=$BUILD || status=1
     signoff run signoff/osb_eco1.toml -D build=$BUILD --only lock,design,bench --out build/test-eco-function -j 4 || status=1
     exit $status
 } > build/test-function.log 2>&1 &
@@ -22,6 +25,7 @@ function_job=$!
 flow_status=0
 make place check BUILD=$BUILD THREADS=$THREADS || flow_status=$?
 make check_bad_floorplan THREADS=$THREADS || flow_status=$?
+make osb_1200_place BUILD=$BUILD THREADS=$THREADS || flow_status=$?
 
 function_status=0
 wait $function_job || function_status=$?
@@ -31,8 +35,10 @@ cat build/test-function.log
 
 # EQUIVALENCE OF THE PLACED NETLIST
 make equiv_placed BUILD=$BUILD THREADS=$THREADS
+make osb_1200_equiv_placed BUILD=$BUILD THREADS=$THREADS
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 signoff run signoff/osb.toml --early $BUILD/place/place.def --out build/test-early
+signoff run signoff/osb_1200.toml -D build=$BUILD --early $BUILD/osb_1200/place/place.def --out build/test-early-1200
 
 echo "TEST PASS"
