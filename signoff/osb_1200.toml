@@ -141,8 +141,9 @@ plusargs = ["+test=workload +macro_reads=1", "+test=random +seed=1 +macro_reads=
             "+test=review +macro_reads=1", "+test=protocol +macro_reads=1", "+test=contract_bound +macro_reads=1"]
 
 # POWER
+# The workload runs at the grade's core period, which the bench takes as a plusarg.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.833"
 
 # GOALS
 # The block keeps its own static drop within half of the limit on each rail and leaves the other
