@@ -12,66 +12,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [[$db getTech] getDbUnitsPerMicron]
 
-# CLOCK GATE COPIES
-# A speed grade can share a clock gate's registers among copies of the gate, each taking the
-# registers of one part of the gate's area. A copy drives fewer registers, so the tree below it is
-# shallower and its own clock, at which its enable is checked, comes later. The copies stand beside
-# the gate, so that the enable's net stays short, and each takes the gate's clock, enable and test
-# enable.
-proc split_sinks {items parts} {
-    if {$parts <= 1 || [llength $items] < 2} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set items [lsort -integer -index [expr {$wide ? 1 : 2}] $items]
-    set first [expr {$parts / 2}]
-    set cut [expr {[llength $items] * $first / $parts}]
-    concat [split_sinks [lrange $items 0 [expr {$cut - 1}]] $first] \
-        [split_sinks [lrange $items $cut end] [expr {$parts - $first}]]
-}
-
-set report [open $out/clock_gate_copies.rpt w]
-foreach {pattern copies} [setting clock_gate_copies {}] {
-    set gates [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
-    if {![llength $gates]} {
-        error "no clock gate matches $pattern"
-    }
-    foreach gate $gates {
-        set sinks {}
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
-        }
-        set groups [split_sinks $sinks $copies]
-        lassign [$gate getLocation] x y
-        set index 0
-        foreach group [lrange $groups 1 end] {
-            incr index
-            set name "[$gate getName]_copy$index"
-            set copy [odb::dbInst_create $block [$gate getMaster] $name]
-            foreach pin {CLK ENA SE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block ${name}_gclk]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            foreach member $group {
-                [lindex $member 0] disconnect
-                [lindex $member 0] connect $net
-            }
-            $copy setLocation $x $y
-            $copy setPlacementStatus PLACED
-        }
-        puts $report "[$gate getName] registers [llength $sinks] copies [llength $groups] shares [lmap group $groups {llength $group}]"
-    }
-}
-close $report
-
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. The buffers that placement put on it are taken
 # out, and it gets a tree of its own from its port buffer: a BUFx4 for each group of at most 24
@@ -272,6 +212,43 @@ for {set index 0} {$index < $delay_cells} {incr index} {
     set_dont_touch [get_cells ring_clk_delay_$index]
 }
 
+# CLOCK GATE DELAYS
+# A speed grade can clock named gates, and the registers behind them, later than the tree does,
+# where a gate's enable comes late and its registers' own paths have time to spare. Buffers go
+# between the gate's clock pin and its leaf until the gate's clock at SS has moved by the amount
+# asked, in ps. The macro branches are aimed after this, at the registers' new mean.
+set report [open $out/clock_gate_delays.rpt w]
+foreach {pattern delay} [setting clock_gate_delays {}] {
+    set gates [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+    if {![llength $gates]} {
+        error "no clock gate matches $pattern"
+    }
+    foreach gate $gates {
+        set name [$gate getName]
+        set pin [$gate findITerm CLK]
+        estimate_parasitics -placement
+        set start [clock_arrival [get_pins $name/CLK] core_clk slow]
+        set arrival $start
+        set count 0
+        while {$arrival - $start < $delay - 2.0 && $count < 6} {
+            set cell [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] ${name}_delay$count]
+            set net [odb::dbNet_create $block ${name}_delay${count}_net]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect [$pin getNet]
+            [$cell findITerm Y] connect $net
+            $pin disconnect
+            $pin connect $net
+            $cell setLocation {*}[$gate getLocation]
+            $cell setPlacementStatus PLACED
+            incr count
+            estimate_parasitics -placement
+            set arrival [clock_arrival [get_pins $name/CLK] core_clk slow]
+        }
+        puts $report [format "%s buffers %d clock_ps %.1f later_ps %.1f" $name $count $arrival [expr {$arrival - $start}]]
+    }
+}
+close $report
+
 # MACRO BRANCH
 # The register files are clocked from a root of their own beside the core_clk pin, so that their
 # clock comes about 60 ps ahead of the flops that drive them. The macro root drives a BUFx12 in
@@ -430,7 +407,7 @@ close $report
 detailed_placement
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
-    if {[string match macro_clock_* [$inst getName]]} {
+    if {[string match macro_clock_* [$inst getName]] || [string match *_icg_delay* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
     }

@@ -22,7 +22,8 @@ set grade(repair_setup_margin) 20
 set grade(route_setup_margin) 12
 
 # CLOCK TREE
-# Each writeback queue entry's gate drives 527 registers through three levels of tree, and its
-# enable comes from wb_ready, which leaves it about 145 ps after the port's budget. Four copies of
-# each gate take a quarter of the entry each, a level less below them.
-set grade(clock_gate_copies) {u_accum.g_entry*.u_gate.u_icg 4}
+# Each writeback queue entry's gate drives 527 registers through three levels of tree, so its
+# clock pin comes about 170 ps ahead of the registers' mean, and its enable comes from wb_ready
+# with the port's 450 ps spent. The four gates, and their registers, are clocked about 20 ps
+# later. The registers' own paths out have 80 ps to spare, and the ones into them gain as well.
+set grade(clock_gate_delays) {u_accum.g_entry*.u_gate.u_icg 20}
