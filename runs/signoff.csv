@@ -15,6 +15,22 @@ osb,setup_slack_ns,0.03773
 osb,synth_cells,36326
 osb,timed_endpoints,32589
 osb,wire_length_um,449568
+osb_1200,bench_array_bits_per_cycle,512
+osb_1200,bench_cycles,10569
+osb_1200,bench_operand_latency_cycles,5
+osb_1200,cell_area_um2,6519.65
+osb_1200,core_area_um2,16405.3
+osb_1200,die_area_um2,16975.1
+osb_1200,excepted_endpoints,194
+osb_1200,exceptions,12
+osb_1200,hold_slack_ns,0.009592
+osb_1200,max_delays_ns,0.833
+osb_1200,period_ns,0.833
+osb_1200,power_mw,100.381
+osb_1200,setup_slack_ns,0.019458
+osb_1200,synth_cells,36572
+osb_1200,timed_endpoints,32695
+osb_1200,wire_length_um,443761
 osb_eco1,bench_array_bits_per_cycle,512
 osb_eco1,bench_cycles,10569
 osb_eco1,bench_operand_latency_cycles,5
