@@ -255,3 +255,93 @@ behind its clock gate, until the ECO stage sized the gate and repaired the
 new cells, and the sign-off command allows
 twelve bench runs, so the head-stall tests run after an existing test in
 five of them.
+
+Speed grade: 1.2 GHz
+--------------------
+
+The plan of the 1.2 GHz grade (*Specification*, section "Speed grade:
+1.2 GHz") was read by one reviewer with the requirements, the whole plan and
+both locked limits files, and its budgets were recomputed at 833 ps. The
+port and register budgets, the ring and shift timing, the 3.82 mW per macro
+and the expected drop of about 1.1% on VSS held. The four faults below
+continue the numbering of the plan's own review, so they are cited as grade
+rows 15 to 18. All four were fixed in the plan before the grade was laid
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - Reading the period and margins "from the level" edits the frozen
+       flow. Release 1.1 was built with 909 ps written in its constraints,
+       and one changed default or reordered command moves its placement.
+       ECO 1 then lands its cells on other sites, and the ``[[rebuilt]]``
+       checks of releases 1.1 and 1.2 and ECO 1's ``[frozen]`` table fail.
+     - high
+     - The grade's values live in its own files (``flow/osb_1200.tcl`` by
+       stage, ``constraints/osb_1200.sdc`` for the modes). A shared script
+       changes only by an addition whose absence keeps release 1.1's value:
+       the constraints read ``core_period`` with 909 ps as its default, and
+       each stage asks ``setting NAME DEFAULT``. Release 1.1's placed
+       database is compared with the release build's before such a change
+       lands.
+     - Run R52 (release 1.1 rebuilt beside the release build: synthesis,
+       floorplan, placement, tree, global route, final DEF, GDS and views
+       equal byte for byte); ``[[rebuilt]]`` of ``views/1.1`` and
+       ``views/`` and ECO 1's ``[frozen]`` in the clean-checkout ``make
+       signoff`` of release 1.3 (run R58)
+   * - 16
+     - Two IR figures. The power grid section and the locked files give
+       3%, the grade's section 1.5%, so a grade with 2.2% on VSS would pass
+       the lock and break the plan.
+     - medium
+     - The power grid section states the block's share of 1.5% per rail,
+       held by the ``ir_drop_pct`` goal of 1.5 in every configuration,
+       ``osb_1200.toml`` included. The locked limit stays at 3%.
+     - Sign-off's goal ``ir_drop_pct`` on ``osb_1200`` and ``make
+       ir_layers`` on its layout (run R58)
+   * - 17
+     - Nothing holds the slot. A grade laid out afresh is held only by
+       ``die_area_um2`` and the pin sides of the floorplan stage, so a
+       159.03 x 106.65 um die (16,961 um2) or ``op_data`` pins moved along
+       the north edge would both pass, and the partition's wires would miss
+       the pins.
+     - medium
+     - ``osb_1200.toml`` has a ``[frozen]`` table against release 1.2's
+       final database that keeps ports, pins, pin order and outline, and a
+       ``[[rebuilt]]`` entry that holds the grade's LEF equal to release
+       1.2's committed LEF. The grade's floorplan copies its pins from that
+       LEF.
+     - Sign-off's ``frozen`` and ``rebuilt`` on ``osb_1200`` (run R58)
+   * - 18
+     - The grade can't start at 48% if its netlist grows. The plan still
+       gave the first core estimate (near 166 x 110 um). In the frozen core
+       of 157.41 x 104.22 um, 5% more cell area from a synthesis at 833 ps
+       starts near 49.8%, the floorplan stage's frozen-outline stop fires,
+       and the added area lands where the routing over ``g_bank[5]`` was at
+       120% of capacity.
+     - medium
+     - The floorplan section gives the frozen outline and core. The grade
+       starts from release 1.2's cell area (a synthesis at 833 ps only if it
+       stays within the step) and takes its speed from SLVT swaps, which
+       keep the footprint, and from repair after placement. Density or
+       partial blockages beside the banks are the plan for the routing.
+     - The floorplan report and frozen-outline stop on ``osb_1200``, and
+       the global route's congestion over the banks (runs R51 and R57)
+
+Laying out the grade found one more fault, in row 18's premise. The
+frozen-outline stop allows one step of die height (two rows, 0.54 um), and
+release 1.1's netlist sits 1.5 um\ :sup:`2` below its top: after the scan swap
+the step holds 5,546 to 5,627 um\ :sup:`2` of cells at 48%, and release 1.1
+has 5,626. Release 1.2's synthesized netlist has 5,654 um\ :sup:`2`, so at
+48% it asks for a 160.38 x 106.92 um die, and the synthesis at 833 ps
+(about 5,727 um\ :sup:`2`) for 161.19 x 107.46 um (run R51). The grade starts from
+release 1.2's netlist, as the fix says, and sizes its outline for 48.2%,
+which the frozen core holds at 48.16%. The stop is unchanged and still holds
+the die to release 1.1's.

@@ -9,7 +9,8 @@ the clocks, the resets and scan are on the west edge, and the east edge has no
 pins. Signal pins are on M4 to M7, and the supply enters on M9 straps that span
 the block.
 
-These notes describe release 1.2, which is release 1.1's routed layout with
+These notes describe release 1.2, the 1.1 GHz grade of release 1.3 (see
+`Speed grades`_), which is release 1.1's routed layout with
 ECO 1, the head-stall report (see `Head-stall report`_). The ECO moved no pin
 and no cell of release 1.1, kept the outline, the abstract and the clock tree,
 and added 236 cells. Figures marked R49 are from ``make signoff`` on a clean
@@ -22,6 +23,55 @@ the extracted wires with 5% OCV. The worst setup slack was +38.5 ps (func, SS,
 SS, TT and FF were +28.1, +18.3 and +9.3 ps, the same in func and in shift.
 Slew and load capacitance were within their limits at every corner.
 Figures marked *(estimate)* rest on the register file's typical-only model.
+
+Speed grades
+------------
+
+Release 1.3 comes in two grades, which share the outline, the pins and the
+abstract, so the partition places either in the same slot on the same grid.
+The rest of these notes describe the 1.1 GHz grade, release 1.2, unless a
+paragraph names the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Grade
+     - Core period
+     - Views
+   * - ``osb_eco1`` (release 1.2)
+     - 909 ps
+     - ``views/osb.lef.gz``, and ``views/osb_slow.lib.gz``,
+       ``osb_typical.lib.gz``, ``osb_fast.lib.gz``, ``osb_func.sdc.gz``,
+       ``osb_shift.sdc.gz`` and ``MANIFEST.sha256`` in ``views/``
+   * - ``osb_1200``
+     - 833 ps
+     - ``views/osb.lef.gz`` (the same file), and the same six names in
+       ``views/osb_1200``
+
+The timing views and constraints of one grade must not be mixed with the
+other's. The grade's ports keep the budgets in ps given under `Port budgets`_,
+since they are the neighbours' own delays, and its functional constraints time
+``core_clk`` at 833 ps with the same uncertainties. The grade's tree differs
+from release 1.2's, so the partition balances each grade to its own views.
+The project's clock report timed the grade (R58's layout) at SS and FF:
+
+======  ==============================  =======  ==============================  ======
+Corner  ``core_clk`` mean (min to max)  Skew     ``ring_clk`` mean (min to max)  Skew
+======  ==============================  =======  ==============================  ======
+SS      270.6 ps (245.5 to 294.4)       49.0 ps  266.0 ps (265.4 to 267.2)       1.8 ps
+FF      154.7 ps (142.2 to 170.9)       28.7 ps  145.0 ps (144.4 to 146.7)       2.3 ps
+======  ==============================  =======  ==============================  ======
+
+The writeback queue's 2,108 registers are clocked about 22 ps after the
+grade's tree, which sets most of its skew. The grade's hand-off constraints
+refer the budgets to ``g_bank[6].u_bank.q_data[48]`` for ``core_clk``. Its
+clock pins accept the same transitions as release 1.2's, with at least
+10.2 ps of hold at FF and 18.8 ps at SS at the ends of the range (``make
+osb_1200_clock_pins``). It draws 100.4 mW on the workload at 833 ps at the
+typical corner, 83.4 mW of it in the macros at 3.82 mW each beyond their
+Liberty (estimate), and its static drop is at most 7.90 mV (1.13%) on either
+rail, within the block's share of 1.5%.
 
 Outline and pins
 ----------------

@@ -993,13 +993,137 @@ the removed cells listed. Its goals bound cells added, removed and moved
 and nets rerouted. The figures are in the release notes, section
 "Release 1.2".
 
+Speed grade: 1.2 GHz
+--------------------
+
+A faster part of the GPU runs its sub-partitions at 1.2 GHz, and its
+partition places the block in the same slot as release 1.2, with the same
+outline, pins and LEF, so that its floorplan and grid stay as they are. The
+grade ``osb_1200`` is release 1.2's function (the frozen RTL with ECO 1's
+patch) laid out afresh at a core period of 833 ps. Release 1.2 stays the
+1.1 GHz grade, and both are built and signed off from the same checkout.
+
+Everything but the core period is release 1.2's: the testbench and ECO 1's
+test patch, ``ring_clk`` at 4 ns, scan shift at 10 ns, the uncertainties,
+5% OCV, every port budget in ps, the outline and core, the macro places and
+orientations, the pins, the power grid, M2 to M7 for signals, eight chains
+within 10%, SLVT at most 28% of the cells and the block's share of 1.5% of
+the IR limit per rail. The register files are counted at 3.82 mW each, their
+3.5 mW scaled with the clock.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets stay in ps, because they are the neighbours' own delays,
+which a faster clock does not shorten. Each port therefore gives up the
+whole 76 ps inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Interface
+     - Outside delay
+     - Inside at 909 ps
+     - Inside at 833 ps
+   * - ``op_`` out, north
+     - 320 ps
+     - 564 ps
+     - 488 ps
+   * - ``acc_`` in, north
+     - 360 ps
+     - 524 ps
+     - 448 ps
+   * - ``fill_`` in and ``fill_ready`` out, south
+     - 400 ps
+     - 484 ps
+     - 408 ps
+   * - ``wb_``, ``dop_``, south and west
+     - 450 ps
+     - 434 ps
+     - 358 ps
+   * - Register to register
+     - none
+     - 884 ps
+     - 808 ps
+
+Release 1.1's setup slack by path class at SS (run R42) less 76 ps shows
+what that layout would miss at 833 ps: the residency compare by 43 ps,
+``wb_ready`` into the accumulator entries by 38 ps, ``fill_row`` into the
+fill head by 13 ps, the other register paths by 6 ps and the ``dop_``
+inputs by 6 ps. Every other class keeps at least 7 ps (BF16 rounding +8,
+macro inputs +24, operand outputs +36, crossbar +41). That layout was
+synthesized and repaired for 909 ps and holds 2.7% SLVT.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade runs the block's own stages in a build folder of its own. Its
+values are in ``constraints/osb_1200.sdc``, which sets the core period ahead
+of each mode's constraints, and in ``flow/osb_1200.tcl``, which holds the
+rest by stage. The block's scripts take a grade's value only where it names
+one, and keep release 1.1's value otherwise, so release 1.1's and release
+1.2's layouts and views stay byte for byte as released.
+
+- Netlist and floorplan. The frozen-outline stop allows one step of die
+  height (two rows), which holds 5,546 to 5,627 um\ :sup:`2` of cells after
+  the scan swap at 48%, and release 1.1 has 5,626. Release 1.2's synthesized
+  netlist has 5,654 um\ :sup:`2` and the patched copy synthesized against
+  833 ps about 5,727 um\ :sup:`2`, which at 48% ask for the next one and two
+  steps (run R51). The grade starts from release 1.2's netlist, and its
+  outline is sized for 48.2%, which the frozen core holds at 48.16%. The stop
+  is unchanged.
+- Pins. The floorplan copies every signal pin from release 1.2's committed
+  LEF, shape for shape, in place of placing them, so that the grade's LEF
+  equals release 1.2's.
+- Clock gates. Each writeback queue entry is 527 registers behind one gate,
+  which takes three levels of tree below it, so its clock pin comes about
+  170 ps ahead of the registers' mean. Its enable comes from ``wb_ready``
+  with the port's 450 ps spent, and missed by 11 ps (run R54). After the
+  tree, a buffer at each of the four gates' clock pins clocks the gate and
+  its registers about 22 ps later. The entries' paths out, to ``wb_data``
+  and to the next entry, had over 80 ps to spare, and the paths into them
+  from ``wb_ready`` gain the same 22 ps. Four copies of each gate, a level
+  less of tree below each, gained more (run R56), but every copy is a latch
+  that the RTL lacks, and the equivalence checker then found no relation
+  between the registers.
+- Cells. The enable setup of a clock gate at SS is about 40 ps in LVT and
+  SLVT, 60 ps in RVT and 60 to 110 ps in the DC gates, so the grade's
+  repairs take no RVT or DC clock gate.
+- Repair. Setup is repaired to 20 ps after the tree and to 12 ps on the
+  global route, against release 1.1's 10 and 5 ps. The repairs swap cells to SLVT
+  where time needs it, and SLVT keeps the footprint.
+
+The plan held density or partial blockages beside the banks ready for the
+routing over the register files, where release 1.1 was at 120% of the
+detailed router's capacity over ``g_bank[5]``. The grade's global route has
+no overflow without them (run R57), so none were added.
+
+Vt, power and IR
+~~~~~~~~~~~~~~~~
+
+We expected 5 to 12% of the cells in SLVT, against the limit of 28%. Every
+stage reports the share in its ``vt.rpt``. More SLVT and the faster clock
+cost power: about 9% more dynamic power than release 1.2 from the clock,
+plus the SLVT's leakage, which is several times RVT's per cell. The grade
+keeps the block's share of the drop, at most 1.5% per rail on the same
+grid, with 3.82 mW per register file.
+
+Hold stays at least +6 ps at SS, TT and FF in both modes and at both ends
+of the clock-pin range, as in release 1.1. More SLVT and larger drivers
+shorten the early paths, most at FF.
+
+The measured figures of the grade are in the release notes, section
+"Release 1.3".
+
 Figures
 -------
 
 Measured figures are from run R42, ``make signoff`` on a clean checkout of
 commit fd6eb12 with the RTL of 05f4f02 (run records, "R42 and R43: release
 1.1"), unless a row names another source. Release 1.2's figures, from run
-R49, are in the release notes, section "Release 1.2".
+R49, are in the release notes, section "Release 1.2", and the 1.2 GHz
+grade's, from run R58, in section "Release 1.3".
 
 .. list-table::
    :header-rows: 1

@@ -298,6 +298,20 @@ cycles, past the bench's watchdog and the run time that sign-off allows.
 That branch is the one that line and branch coverage leave open on the
 patched copy.
 
+The 1.2 GHz grade (release 1.3)
+------------------------------
+
+The grade has release 1.2's function, so release 1.2's patched bench judges
+it unchanged, with the same twelve runs and the same probe bench. The runs
+keep the core clock at the design description's 909 ps, since the bench
+counts cycles and the RTL is the same. Sign-off's netlist simulation runs them
+on the grade's synthesized and routed netlists. The power workload alone runs
+at 833 ps (``+period_ns=0.833``), because sign-off takes the activity at the
+period that the mode is signed off at. The grade's routed netlist also passes
+the scan shift simulation and the equivalence checker's proof against the
+patched RTL, and the four-state check runs on the patched RTL as for release
+1.2 (run R58).
+
 What the bench does not check
 -----------------------------
 
