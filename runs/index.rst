@@ -459,6 +459,88 @@ electrical and IR checks alone, and R42 rebuilt R41's views exactly. R18 to R31 
 R15 started from R10's placement, since only the stages from the clock tree on had changed. R16
 and R17 ran ``make signoff`` on a clean checkout and gave R15's reports again, and R17's DEF and
 netlist equal R16's. R35 rebuilt R34's DEF exactly, and R32 R31's.
+   * - R51
+     - the work tree after 50967ef: the patched copy synthesized at 833 ps, and the
+       floorplan stage on it and on release 1.2's netlist
+     - floorplan (stopped by the frozen outline, both netlists)
+     - -195 (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 7,415 um2 of gates, 1.0% over release 1.2's
+   * - R52
+     - the work tree after 50967ef, then before ab04a68: release 1.1 in a build folder of its own
+     - GDS and views, equal to the release build's and to ``views/1.1``
+     - +32.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,788 um2, 54%
+   * - R53
+     - 1.2 GHz grade, the period alone, pins placed afresh (work tree)
+     - GDS and views; LEF differs from release 1.2's
+     - +1.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 8,817 um2, 54%
+   * - R54
+     - R53 with release 1.2's pins and setup margins of 20 and 12 ps
+     - GDS and views
+     - -11.4
+     - -40.7
+     - +10.4
+     - 0
+     - 0
+     - 8,784 um2, 54%
+   * - R55
+     - R54 with four copies of each writeback entry's clock gate at the quarters' centres
+     - closure stage (stopped)
+     - -24.6 (routed)
+     - -180.1
+     -
+     - 0
+     - 0
+     -
+   * - R56
+     - R55 with the copies beside the gate and no RVT or DC clock gate (873dc22)
+     - GDS and views; sign-off's timing, power and IR pass, own equivalence undecided
+     - +11.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 8,828 um2, 54%
+   * - R57
+     - the gates clocked about 22 ps later in place of copies (7d191bb)
+     - GDS and views; sign-off's timing, clocks, power, IR, equiv and rtl pass
+     - +13.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,855 um2, 54%
+   * - R58
+     - 4905df6, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``
+     - three layouts to GDS and views, three sign-off runs (SIGNOFF PASS), own checks
+     - +13.8 (grade)
+     - 0
+     - +10.2 (grade)
+     - 0
+     - 0
+     - 8,855 um2, 54% (grade)
+   * - R59
+     - dde7d6c with R58's record, ``signoff run signoff/osb_1200.toml --release`` on R58's build
+     - release bars of the grade's layout (SIGNOFF PASS, lock 3 of 3, record 18 of 18)
+     - +13.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 8,855 um2, 54%
 
 Records
 -------
@@ -488,4 +570,6 @@ Records
    r42_release
    r44_eco1
    r49_release
+   r51_grade
+   r58_release
    p01_ci_placement
