@@ -1,6 +1,203 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds a second speed grade to release 1.2. A faster part of the
+GPU runs its sub-partitions at 1.2 GHz, and its partition places the block in
+release 1.2's slot, so the grade keeps release 1.2's outline, pins and LEF.
+The grade ``osb_1200`` is release 1.2's function laid out afresh at a core
+period of 833 ps (*Specification*, section "Speed grade: 1.2 GHz"). Release
+1.2 stays the 1.1 GHz grade, unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - RTL
+     - Release 1.2's: the frozen RTL (05f4f02) with ``eco/rtl.patch``, on a
+       copy that make patches
+   * - 1.1 GHz grade (``osb_eco1``)
+     - Release 1.2: layout and views of fc08802, in ``views/``
+   * - 1.2 GHz grade (``osb_1200``)
+     - Layout, flow scripts and views of commit 4905df6; Liberty, constraints
+       and manifest in ``views/osb_1200``, LEF shared with release 1.2
+   * - Sign-off
+     - Run R58, ``make signoff`` on a clean checkout of 4905df6: SIGNOFF PASS
+       for ``osb`` (release 1.1), ``osb_eco1`` (release 1.2) and ``osb_1200``;
+       own checks pass on the three layouts and their bad cases fail
+   * - Release bars
+     - Run R59, ``signoff run signoff/osb_1200.toml --release`` on R58's build
+       with R58's record (commit dde7d6c): SIGNOFF PASS (31 passed, lock 3 of
+       3, record 18 of 18); at the release bars the mutants score 100% and 90%
+       (control), with mutants 101 and 106 surviving as in release 1.2
+   * - Run records
+     - "R51 to R57: the 1.2 GHz grade", and "R58 and R59: release 1.3"
+   * - Integration notes
+     - ``doc/integration.rst``, section "Speed grades"
+
+Changes from 1.2
+~~~~~~~~~~~~~~~~
+
+- **Flow.** The constraints read the core period from ``core_period``, with
+  release 1.1's 909 ps as its default, and each stage reads a grade's
+  settings file when one is named. A stage takes a grade's value only where
+  the grade names one. Release 1.1 rebuilt with these scripts gave the same
+  databases and views byte for byte (R52), and R58's ``[[rebuilt]]`` checks
+  of ``views/1.1`` and ``views/`` and ECO 1's ``[frozen]`` table passed.
+- **The grade's layout** (``flow/osb_1200.tcl``,
+  ``constraints/osb_1200.sdc``). It starts from release 1.2's synthesized
+  netlist and copies its pins from release 1.2's LEF. Its outline is sized
+  for 48.2% and comes out as release 1.1's, which the frozen core holds at
+  48.16%. After the tree, each writeback queue entry's clock gate and its 527
+  registers are clocked about 22 ps later. Repair takes no RVT or DC clock
+  gate, and repairs setup to 20 ps after the tree and 12 ps on the global
+  route.
+- **Sign-off.** ``signoff/osb_1200.toml`` includes the grade's locked limits,
+  has release 1.2's modes, crossings, macros, inserted scan ports and probe
+  bench, runs the power workload at 833 ps, keeps the block's 1.5% goal on
+  ``ir_drop_pct``, holds ports, pins, pin order and outline to release 1.2's
+  final database in ``[frozen]``, and holds the grade's LEF equal to
+  ``views/osb.lef.gz``.
+- **CI** runs the grade's flow through placement with the floorplan and scan
+  check, its equivalence check and its early sign-off.
+
+Figures of the two grades
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are from run R58. Sign-off gives timing, power and IR, and the
+own reports give the clock, cell and path-class figures. Hold at the
+clock-pin range is from ``make clock_pins`` on release 1.2's layout (release
+notes 1.2) and from ``make osb_1200_clock_pins`` on R57's layout in the work
+tree, which R58 rebuilt byte for byte.
+
+==========================================  ========================  ========================
+Figure                                      1.1 GHz (release 1.2)     1.2 GHz (``osb_1200``)
+==========================================  ========================  ========================
+Core period                                 909 ps                    833 ps
+Setup at SS / TT / FF, func                 +38.5 / +153.1 / +214.9   +19.5 / +112.1 / +160.2
+Hold func and shift, SS / TT / FF           +28.1 / +18.3 / +9.3 ps   +25.9 / +18.1 / +9.6 ps
+Hold at the range's ends, FF / SS (worst)   +9.1 / +15.3 ps           +10.2 / +18.8 ps
+Static drop VDD / VSS, sign-off             6.32 / 7.08 mV            7.59 / 7.90 mV
+Power on the workload (typical corner)      92.1 mW                   100.4 mW
+Leakage in that power                       1.06 mW                   1.10 mW
+core_clk insertion mean at SS / FF          257.7 / 147.1 ps          270.6 / 154.7 ps
+core_clk skew at SS / FF                    36.6 / 24.8 ps            49.0 / 28.7 ps
+Register files ahead at SS                  43.7 to 53.4 ps           57.5 to 66.5 ps
+Logic cells, SLVT share                     46,664, 2.74%             47,315, 8.68%
+Utilization at the floorplan / final        48.0% / 53.7%             48.16% / 54.0%
+Scan flops, chain lengths                   7,020, 874 to 892         7,020, 877 to 878
+==========================================  ========================  ========================
+
+Setup by path class at SS in func, from the own path-class report. Each
+class's slack is its worst path's, with the port's driver on the clock pins.
+
+================  =========================  ==========================
+Class             1.1 GHz (release 1.2)      1.2 GHz (``osb_1200``)
+================  =========================  ==========================
+wb_in             +38.3 ps                   +15.5 ps
+residency         +32.8 ps                   +22.8 ps
+dop_in            +70.1 ps                   +25.9 ps
+fill_in           +63.3 ps                   +46.7 ps
+bf16              +83.5 ps                   +61.6 ps
+crossbar          +117.1 ps                  +69.1 ps
+macro_in          +100.1 ps                  +70.2 ps
+wb_out            +79.1 ps                   +74.0 ps
+op_out            +112.0 ps                  +74.0 ps
+other             +53.5 ps                   +84.8 ps
+scan_in           +187.4 ps                  +99.9 ps
+fill_out          +57.4 ps                   +151.5 ps
+acc_in            +137.4 ps                  +163.8 ps
+dop_out           +210.6 ps                  +165.4 ps
+scan_out          +228.0 ps                  +170.8 ps
+ring_crossing     +316.4 ps                  +292.8 ps
+macro_out         +582.5 ps                  +509.8 ps
+reset             +748.8 ps                  +673.9 ps
+================  =========================  ==========================
+
+Views
+~~~~~
+
+``views/osb_1200`` holds the grade's timing views and constraints, and its
+LEF is release 1.2's ``views/osb.lef.gz``. ``make osb_1200_layout`` on a clean
+checkout of 4905df6 builds these files, and R58's ``rebuilt`` check found
+every committed file equal to the built one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - File
+     - Contents
+     - SHA-256
+   * - ``views/osb.lef.gz``
+     - Abstract, shared with release 1.2
+     - ``07733268c194dbc625859a9e8e61254891bf646df654b57d1aec5ae52fe9118e``
+   * - ``views/osb_1200/osb_slow.lib.gz``
+     - Timing view at SS, 0.63 V, 100 C
+     - ``94fec278f495916cf5964f31bc962a3acc24654543e421a0097085debb513c28``
+   * - ``views/osb_1200/osb_typical.lib.gz``
+     - Timing view at TT, 0.70 V, 25 C
+     - ``dcf90561797778c492fdd87f1cf56ae2b0085ddeff20dbf6a53464e1ade1dcfa``
+   * - ``views/osb_1200/osb_fast.lib.gz``
+     - Timing view at FF, 0.77 V, 0 C
+     - ``a8c2e4cd8483a6176c94304055b5d953ab777a97341b596c3f300ec81d0d8fec``
+   * - ``views/osb_1200/osb_func.sdc.gz``
+     - Constraints, functional mode, at 833 ps
+     - ``690f864bd192e7180f55ce28e355e6cd83142b85d3e5effcb2aedaa62f16efe7``
+   * - ``views/osb_1200/osb_shift.sdc.gz``
+     - Constraints, scan shift
+     - ``6b281518f6290cc1249dd5bcc56836e5cecf3427aa7a56f94119a4b3bf21c681``
+   * - ``views/osb_1200/MANIFEST.sha256``
+     - Checksums of the three files below
+     - ``3ab87a4730d34e369847a88c2fd449198c8cecccbdf4c0ce1cf0d873253c6a0d``
+   * - ``osb.gds`` (not committed)
+     - Layout, cells merged, register files as empty cells
+     - ``0b16eaac2b7694d5dc034775c6b06d48561b9c6e15e2974c349c09e245a09ee7``
+   * - ``osb.v`` (not committed)
+     - Routed netlist with the scan chains
+     - ``3d93348be7f934565d6522d071c5b215d8803ef2a47e91e2547741c22c46b681``
+   * - ``osb.spef`` (not committed)
+     - Parasitics, for every corner
+     - ``6246544ad94eed35e9b6d11640d52f05f6f0d86f9bd63e422c8cc770bb1c5e90``
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Each was measured in the run named, and those of releases 1.1 and 1.2 stand.
+
+- Sign-off's ``rtl`` check notes on every layout that 10 of its 23,354
+  compare points (``u_residency.held``) rest on 20,000 random cycles, not on
+  a proof. The equivalence checker's proof of the routed netlist against the
+  patched RTL covers them on release 1.2 and on the grade, and proved both
+  equal in R58.
+- The grade's thinnest setup is +19.5 ps at SS on ``wb_ready`` into the
+  writeback queue entries, and its thinnest hold +9.6 ps at FF. Flat timing
+  in a parent was not run.
+- The grade clocks the writeback queue entries about 22 ps after the tree.
+  Its core_clk skew at SS is 49.0 ps, and its insertion differs from release
+  1.2's, so a partition that holds both grades balances each to its own
+  views.
+- The grade's outline is sized for 48.2% of the frozen core, not 48%:
+  release 1.2's synthesized netlist is 0.5% larger than release 1.1's, and at
+  48% it asks for the next die height (run R51). A synthesis of the patched
+  copy at 833 ps was 1.0% larger still and was not used.
+- The routing over the register files stays at its limit: the global route's
+  tightest area is over ``g_bank[0]`` at 121% of what detailed routing can
+  fill (R57), against 120% over ``g_bank[5]`` in release 1.1. No density
+  change or blockage was needed.
+- The grade's power and drop rest on the register file's Liberty and the
+  3.82 mW per macro of its limits, so they are estimates.
+- The clock-pin range was timed on R57's layout in the work tree's build,
+  which R58 rebuilt byte for byte, not in R58 itself.
+- The equivalence check's bad case on the grade, a netlist with one AND gate
+  made an OR, ended undecided after 28 minutes (R58), where on releases 1.1
+  and 1.2 the checker showed the difference. The check fails on it, as it
+  must, but on the grade it did not locate the fault.
+
 Release 1.2
 -----------
 
