@@ -150,15 +150,36 @@ close $report
 # MACRO CLOCK PINS
 # The register files are kept off the tree and clocked after it from a branch of their own, so
 # that their clock comes about 60 ps ahead of the flops that drive them.
+#
+# With the setting macro_gates, each clock pin comes instead through a clock gate of the register
+# file's own (its instance name matches the setting), and the gates' clock pins are taken off the
+# tree in place of the macro's.
+set macro_gate_pattern [setting macro_gates ""]
+set macro_gate_master [setting macro_gate_master ""]
 set macro_pins {}
+set macro_insts {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
+        lappend macro_insts $inst
+        if {$macro_gate_pattern ne ""} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match $macro_gate_pattern [[$driver getInst] getName]]} {
+                error "[$inst getName]/$pin is not driven by a gate matching $macro_gate_pattern"
+            }
+            set gate [$driver getInst]
+            if {[[$gate getMaster] getName] ne $macro_gate_master} {
+                error "[$gate getName] is [[$gate getMaster] getName], not $macro_gate_master"
+            }
+            set iterm [$gate findITerm CLK]
+            dict lappend macro_gates [$inst getName] $gate
+        }
         if {[[$iterm getNet] getName] ne "core_clk"} {
-            error "[$inst getName]/$pin is not on core_clk"
+            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on core_clk"
         }
         $iterm disconnect
         lappend macro_pins $iterm
@@ -277,9 +298,27 @@ $macro_root setLocation [expr {[$port_box xMax] + int(2.0 * $dbu)}] [expr {[$por
 $macro_root setPlacementStatus PLACED
 
 # Rebuilds the stages between the macro root and a macro's buffer, and returns the macro's arrival.
+# The branch ends in the macro's buffer, or with the setting macro_gates in its two gates, whose
+# clock pins the last stage drives.
+proc branch_inputs {buffer} {
+    global macro_gate_pattern branch_gates
+    if {$macro_gate_pattern eq ""} {
+        return [list [$buffer findITerm A]]
+    }
+    lmap gate [dict get $branch_gates [$buffer getName]] {$gate findITerm CLK}
+}
+
+proc branch_name {buffer} {
+    global macro_gate_pattern branch_names
+    if {$macro_gate_pattern eq ""} {
+        return [$buffer getName]
+    }
+    dict get $branch_names [$buffer getName]
+}
+
 proc set_branch {inst buffer stages} {
     global block db dbu pair_nets
-    set name [$buffer getName]
+    set name [branch_name $buffer]
     foreach old [$block getInsts] {
         if {[string match ${name}_stage_* [$old getName]]} {
             set net [[$old findITerm Y] getNet]
@@ -287,8 +326,10 @@ proc set_branch {inst buffer stages} {
             odb::dbNet_destroy $net
         }
     }
-    set input [$buffer findITerm A]
-    $input disconnect
+    set inputs [branch_inputs $buffer]
+    foreach input $inputs {
+        $input disconnect
+    }
     set driven [dict get $pair_nets [$buffer getName]]
     set box [$buffer getBBox]
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -301,7 +342,9 @@ proc set_branch {inst buffer stages} {
         $cell setPlacementStatus PLACED
         set driven $net
     }
-    $input connect $driven
+    foreach input $inputs {
+        $input connect $driven
+    }
     estimate_parasitics -placement
     set arrival [clock_arrival [get_pins [$inst getName]/rclk] core_clk slow]
     if {$arrival eq ""} {
@@ -341,7 +384,9 @@ proc aim_macro {inst buffer target report} {
 
 set report [open $out/macro_clock.rpt w]
 set branches {}
-foreach inst [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
+set branch_gates {}
+set branch_names {}
+foreach inst [lsort -unique $macro_insts] {
     set box [$inst getBBox]
     set pin_box [[$inst findITerm rclk] getBBox]
     set keepout [expr {int(2.7 * $dbu)}]
@@ -352,15 +397,36 @@ foreach inst [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
     }
     set bank [regsub -all {[^0-9]} [$inst getName] {}]
     set name "macro_clock_$bank"
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach pin {rclk wclk} {
-        [$inst findITerm $pin] connect $net
+    if {$macro_gate_pattern eq ""} {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        foreach pin {rclk wclk} {
+            [$inst findITerm $pin] connect $net
+        }
+        $buffer setLocation $x [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+    } else {
+        # The read gate stands where the buffer would, and the write gate in the row below. The
+        # first gate stands in for the buffer in the branch's names and places.
+        set gates [dict get $macro_gates [$inst getName]]
+        set row [expr {int(0.27 * $dbu)}]
+        set width [[[lindex $gates 0] getMaster] getWidth]
+        if {[$inst getOrient] ne "MY"} {
+            set x [expr {[$box xMin] - $keepout - $width}]
+        }
+        set index 0
+        foreach gate $gates {
+            $gate setLocation $x [expr {[$pin_box yMin] - $index * $row}]
+            $gate setPlacementStatus PLACED
+            [[$gate findITerm GCLK] getNet] setSigType CLOCK
+            incr index
+        }
+        set buffer [lindex $gates 0]
+        dict set branch_gates [$buffer getName] $gates
+        dict set branch_names [$buffer getName] $name
     }
-    $buffer setLocation $x [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
     lappend branches [list $inst $buffer $bank]
 }
 set branches [lsort -integer -index 2 $branches]
@@ -410,6 +476,12 @@ foreach inst [$block getInsts] {
     if {[string match macro_clock_* [$inst getName]] || [string match *_icg_delay* [$inst getName]]} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    }
+}
+dict for {macro gates} $macro_gates {
+    foreach gate $gates {
+        set_dont_touch [get_cells [$gate getName]]
+        set_dont_touch [get_nets [[[$gate findITerm GCLK] getNet] getName]]
     }
 }
 

@@ -111,6 +111,9 @@ set classes {
     residency     {{-from cells u_residency.*}}
 }
 
+# A level can name classes of its own, which come first.
+set classes [concat [setting path_classes {}] $classes]
+
 # Scan hops end on SI pins, which only the scan classes keep.
 set scan_classes {scan_in scan_si}
 
