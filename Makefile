@@ -768,3 +768,56 @@ osb_1200_signoff: osb_1200_layout
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
 		scan_en_slew || status=1; \
 	exit $$status
+
+# POWER RECOVERY AT 1.1 GHZ: osb_lp
+# osb_lp is release 1.2's function with each register file's read and write clocks gated by the
+# port's enable, laid out afresh at 909 ps in release 1.2's slot by the block's own stages, in a
+# build folder of its own with its settings (flow/osb_lp.tcl). lp/ holds the change as patches,
+# which make applies after ECO 1's to a copy of the RTL, the bench and the design description
+# under $(LP_SRC); the block's synthesis script synthesizes that copy.
+LP         = $(BUILD)/osb_lp
+LP_SRC     = $(LP)/src
+LP_RTL     = $(addprefix $(LP_SRC)/,$(RTL))
+LP_PATCHES = lp/rtl.patch
+LP_MAKE    = $(MAKE) BUILD=$(LP) RTL="$(LP_RTL)" GRADE_SETTINGS=flow/osb_lp.tcl PINS_LEF=views/osb.lef.gz \
+	PLACED_DEF=$(LP)/place/place.def
+
+.PHONY: osb_lp_src osb_lp_place osb_lp_equiv_placed osb_lp_layout osb_lp_signoff osb_lp_picture osb_lp_clock_pins
+
+osb_lp_src: $(LP_SRC)/design.json
+
+$(LP)/stamps/src: $(RTL) $(wildcard tb/*.sv) design.json $(ECO_PATCHES) $(LP_PATCHES) FORCE | build
+	$(call stamp,)
+
+$(LP_SRC)/design.json: $(LP)/stamps/src
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb design.json $(LP_SRC)/
+	for patch in $(ECO_PATCHES) $(LP_PATCHES); do $(PATCH) -d $(LP_SRC) < $$patch || exit 1; done
+	sed -i -e 's#"rtl/#"$(LP_SRC)/rtl/#g' -e 's#"tb/#"$(LP_SRC)/tb/#g' $@
+
+# What CI runs of the level: the flow through global placement and the floorplan check.
+osb_lp_place: osb_lp_src
+	$(LP_MAKE) place check
+
+osb_lp_equiv_placed: osb_lp_place
+	$(LP_MAKE) equiv_placed
+
+osb_lp_layout: osb_lp_src
+	$(LP_MAKE) gds handoff
+
+osb_lp_picture: osb_lp_layout
+	$(LP_MAKE) picture
+
+# The clock-pin sessions on the level's layout, four at a time, as for release 1.1.
+osb_lp_clock_pins: osb_lp_layout
+	$(LP_MAKE) -j4 clock_pins
+
+# Sign-off of the level's layout, and the own checks on it with their bad cases.
+osb_lp_signoff: osb_lp_layout
+	status=0; \
+	signoff run signoff/osb_lp.toml -D build=$(BUILD) --out $(LP)/so $(SIGNOFF_FLAGS) || status=1; \
+	$(LP_MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
+		scan_en_slew || status=1; \
+	exit $$status
