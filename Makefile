@@ -25,7 +25,7 @@ include tools/tools.mk
 
 .PHONY: views test flow synth floorplan pdn scan global_place stitch place picture check check_bad_floorplan FORCE \
 	cts repair hold hold_shift global_route route antenna fill eco final gds handoff checks signoff \
-	clock_report check_bad_clock_report check_cells check_bad_cells macro_inputs macro_inputs_bad scan_sim scan_sim_bad equiv equiv_bad equiv_placed
+	clock_report check_bad_clock_report check_bad_clock_slew check_cells check_bad_cells macro_inputs macro_inputs_bad scan_sim scan_sim_bad equiv equiv_bad equiv_placed
 
 flow: gds
 
@@ -356,6 +356,18 @@ check_bad_clock_report: $(HANDOFF)/osb.lef
 		CLOCK_SPEF_FAST=$(HANDOFF)/osb.spef CLOCK_REPORT=$(REPORTS)/clocks_bad.rpt \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl
 
+# The cells that drive the register files' clock pins (the branch's BUFx12, or the macro gates'
+# ICGx5) made the weakest of their kind, BUFx2 or ICGx1, which passes the pins' slew limits.
+check_bad_clock_slew: $(HANDOFF)/osb.lef
+	@mkdir -p $(REPORTS)
+	sed -E 's/^( +- macro_clock_[0-9]+ )BUFx12_ASAP7_75t_L /\1BUFx2_ASAP7_75t_L /; s/^( +- \S+u_[rw]gate\.u_icg )ICGx5_ASAP7_75t_L /\1ICGx1_ASAP7_75t_L /' \
+		$(BUILD)/final/osb.def > $(REPORTS)/weak_macro_clock.def
+	! cmp -s $(BUILD)/final/osb.def $(REPORTS)/weak_macro_clock.def
+	! CLOCK_DEF=$(REPORTS)/weak_macro_clock.def CLOCK_SPEF_SLOW=$(HANDOFF)/osb.spef \
+		CLOCK_SPEF_FAST=$(HANDOFF)/osb.spef CLOCK_REPORT=$(REPORTS)/clocks_weak.rpt \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl > $(REPORTS)/clocks_weak.log 2>&1
+	grep -m 1 '^FAIL .*/rclk has a slew of' $(REPORTS)/clocks_weak.log
+
 check_cells: $(BUILD)/final/osb.def
 	CELLS_DEF=$< $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_cells.tcl
 
@@ -579,7 +591,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+	$(MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
 	$(MAKE) eco1_signoff || status=1; \
 	$(MAKE) osb_1200_signoff || status=1; \
@@ -727,7 +739,7 @@ eco1_layout: eco1 eco_src
 eco1_signoff: eco1_layout
 	status=0; \
 	signoff run signoff/osb_eco1.toml -D build=$(BUILD) --out $(ECO)/so $(SIGNOFF_FLAGS) || status=1; \
-	$(ECO_MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+	$(ECO_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
 	exit $$status
 
@@ -764,7 +776,7 @@ osb_1200_clock_pins: osb_1200_layout
 osb_1200_signoff: osb_1200_layout
 	status=0; \
 	signoff run signoff/osb_1200.toml -D build=$(BUILD) --out $(GRADE)/so $(SIGNOFF_FLAGS) || status=1; \
-	$(GRADE_MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+	$(GRADE_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
 		scan_en_slew || status=1; \
 	exit $$status
@@ -778,11 +790,12 @@ osb_1200_signoff: osb_1200_layout
 LP         = $(BUILD)/osb_lp
 LP_SRC     = $(LP)/src
 LP_RTL     = $(addprefix $(LP_SRC)/,$(RTL))
-LP_PATCHES = lp/rtl.patch
+LP_PATCHES = lp/rtl.patch lp/tb.patch
 LP_MAKE    = $(MAKE) BUILD=$(LP) RTL="$(LP_RTL)" GRADE_SETTINGS=flow/osb_lp.tcl PINS_LEF=views/osb.lef.gz \
 	PLACED_DEF=$(LP)/place/place.def
 
-.PHONY: osb_lp_src osb_lp_place osb_lp_equiv_placed osb_lp_layout osb_lp_signoff osb_lp_picture osb_lp_clock_pins
+.PHONY: osb_lp_src osb_lp_place osb_lp_equiv_placed osb_lp_layout osb_lp_signoff osb_lp_picture osb_lp_clock_pins \
+	osb_lp_probes_bad
 
 osb_lp_src: $(LP_SRC)/design.json
 
@@ -817,7 +830,38 @@ osb_lp_clock_pins: osb_lp_layout
 osb_lp_signoff: osb_lp_layout
 	status=0; \
 	signoff run signoff/osb_lp.toml -D build=$(BUILD) --out $(LP)/so $(SIGNOFF_FLAGS) || status=1; \
-	$(LP_MAKE) -k checks check_bad_clock_report check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+	$(LP_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
 		scan_en_slew || status=1; \
 	exit $$status
+
+# MACRO CLOCK PROBE
+# Sign-off runs the probe bench on the patched copy with +macro_clocks=1, which checks that each
+# register file's clocks pulse on exactly the cycles with the port's enable (or scan_en) high. Each
+# bad copy breaks one gate: the read gate stuck on, the write gate stuck off, and the read gate
+# enabled a cycle late. The workload run of each, built in Verilator as sign-off builds the bench,
+# must fail on the check's own message.
+LP_PROBES      = $(LP)/probes
+LP_PROBE_BENCH = tests/scan/icg_model.v macros/fakeregfile_128x64.v \
+	$(addprefix $(LP_SRC)/tb/,osb_ref_pkg.sv osb_tb.sv osb_probes.sv)
+LP_VERILATOR   = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	--top-module osb_tb -o bench -j $(THREADS)
+
+osb_lp_probes_bad: osb_lp_src
+	@status=0; for bad in read_on write_off read_late; do \
+		dir=$(LP_PROBES)/$$bad; rm -rf $$dir; mkdir -p $$dir/rtl; cp $(LP_RTL) $$dir/rtl/; \
+		case $$bad in \
+		read_on) sed -i "/u_rgate (/,/);/ s/(rd_en)/(1'b1)/" $$dir/rtl/osb_sram_1r1w.v ;; \
+		write_off) sed -i "/u_wgate (/,/);/ s/(wr_en)/(1'b0)/" $$dir/rtl/osb_sram_1r1w.v ;; \
+		read_late) sed -i -e "/u_rgate (/,/);/ s/(rd_en)/(rd_en_late)/" \
+			-e 's/^    wire rclk;$$/    wire rclk;\n    reg  rd_en_late;\n    always @(posedge clk) rd_en_late <= rd_en;/' \
+			$$dir/rtl/osb_sram_1r1w.v ;; \
+		esac; \
+		! cmp -s $(LP_SRC)/rtl/osb_sram_1r1w.v $$dir/rtl/osb_sram_1r1w.v || { echo "$$bad: the copy is unchanged"; exit 1; }; \
+		$(LP_VERILATOR) --Mdir $$dir/obj $(addprefix $$dir/rtl/,$(notdir $(LP_RTL))) $(LP_PROBE_BENCH) \
+			> $$dir/build.log 2>&1 || { tail -n 20 $$dir/build.log; exit 1; }; \
+		$$dir/obj/bench +test=workload +macro_reads=1 +macro_clocks=1 > $$dir/run.log 2>&1; \
+		grep -m 1 -E 'BENCH FAIL.*(rclk|wclk) of the macro of bank' $$dir/run.log || \
+			{ echo "$$bad: the macro clock check did not fail"; status=1; }; \
+	done; exit $$status

@@ -126,18 +126,25 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # PROBE BENCH
 # The port bench again, with checkers bound into the design that the bench itself may not reach: each
-# reset synchronizer is held to its release timing, and each macro's reads are counted against the
-# beats and writeback rows that the model saw. The mutant netlist is flat, so only the macro probes bind
-# there.
+# reset synchronizer is held to its release timing, each macro's reads are counted against the beats
+# and writeback rows that the model saw, and each macro's clocks must pulse on exactly the cycles with
+# the port's enable high. The mutant netlist is flat, so only the macro probes bind there.
 [[extra_bench]]
 top = "osb_tb"
 files = ["$build/osb_lp/src/tb/osb_ref_pkg.sv", "$build/osb_lp/src/tb/osb_tb.sv", "$build/osb_lp/src/tb/osb_probes.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=workload +macro_reads=1", "+test=random +seed=1 +macro_reads=1", "+test=kloop +macro_reads=1",
-            "+test=drain,stall_exact +macro_reads=1", "+test=core_reset,stall_core_reset +macro_reads=1",
-            "+test=ring_reset,stall_ring_reset +macro_reads=1", "+test=ring,stall_control +macro_reads=1",
-            "+test=contract,stall_limits +macro_reads=1", "+test=bf16 +macro_reads=1",
-            "+test=review +macro_reads=1", "+test=protocol +macro_reads=1", "+test=contract_bound +macro_reads=1"]
+plusargs = ["+test=workload +macro_reads=1 +macro_clocks=1",
+            "+test=random +seed=1 +macro_reads=1 +macro_clocks=1",
+            "+test=kloop +macro_reads=1 +macro_clocks=1",
+            "+test=drain,stall_exact +macro_reads=1 +macro_clocks=1",
+            "+test=core_reset,stall_core_reset +macro_reads=1 +macro_clocks=1",
+            "+test=ring_reset,stall_ring_reset +macro_reads=1 +macro_clocks=1",
+            "+test=ring,stall_control +macro_reads=1 +macro_clocks=1",
+            "+test=contract,stall_limits +macro_reads=1 +macro_clocks=1",
+            "+test=bf16 +macro_reads=1 +macro_clocks=1",
+            "+test=review +macro_reads=1 +macro_clocks=1",
+            "+test=protocol +macro_reads=1 +macro_clocks=1",
+            "+test=contract_bound +macro_reads=1 +macro_clocks=1"]
 
 # POWER
 [power]
