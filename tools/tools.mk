@@ -13,6 +13,8 @@ PNR_LOG_GATE = tools/log_gate.sh
 SIM       = poppy
 SIM_FLAGS = sim
 SIM_RUN   = $(SIM) $(SIM_FLAGS) --threads 1 --build-threads 4 --top
+# SIM_ACTIVITY takes the instance whose activity is kept, the start in ps and the SAIF file.
+SIM_ACTIVITY = --activity-scope $(1) --activity-from $(2) --activity $(3)
 
 # EQUIVALENCE
 EQUIV       = eqcheck
