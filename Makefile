@@ -522,6 +522,87 @@ scan_sim_bad: $(SCAN_SIM)/cells.v $(BUILD)/final/osb.v
 	! $(SIM_RUN) scan_tb $(SCAN_SOURCES) $(SCAN_SIM)/swapped.v $(SCAN_RUN_FLAGS) > $(SCAN_SIM)/swapped.log 2>&1
 	grep -m 1 'FAIL scan shift' $(SCAN_SIM)/swapped.log
 
+# POWER BY GROUP
+# The routed netlist runs the port bench's workload and an idle bench of our own in the simulator,
+# with the cell models of the scan shift simulation, and scripts/power_groups.tcl splits the power
+# of each run by group at the typical corner. The workload's logic part (total less the register
+# files) must agree with sign-off's power of the same layout, in POWER_SO, within 0.3 mW; the idle
+# run is reported only. The parasitics are extracted again from the final DEF by OpenROAD's
+# extractor, because the router's hand-off SPEF holds 8% more wire capacitance than sign-off's
+# extraction, which moved the switching power by 0.3 mW on release 1.2. The 1.2 GHz grade runs it
+# with POWER_PERIOD_NS=0.833, and each level names its own limits file, which gives the fixed
+# power that the limits add for each register file.
+.PHONY: power_groups power_groups_bad
+
+POWER_GROUPS       ?= $(BUILD)/power_groups
+POWER_SO           ?= $(BUILD)/so
+POWER_PERIOD_NS    ?= 0.909
+POWER_LIMITS       ?= signoff/osb.limits.toml
+POWER_SPEF         ?= $(POWER_GROUPS)/osb.spef
+POWER_IDLE_CYCLES  ?= 5000
+POWER_IDLE_FROM_PS ?= 200000
+POWER_SRC           = $(patsubst %rtl/,%,$(dir $(firstword $(RTL))))
+POWER_MODELS        = $(POWER_GROUPS)/cells.v tests/scan/icg_model.v macros/fakeregfile_128x64.v
+POWER_REPORT_RUN    = POWER_NETLIST=$(BUILD)/final/osb.v POWER_SPEF=$(POWER_SPEF) POWER_LIMITS=$(POWER_LIMITS) \
+	$(OPENROAD) -no_init -no_splash -exit -threads 4
+
+power_groups: $(POWER_GROUPS)/workload.rpt $(POWER_GROUPS)/idle.rpt
+	cat $^
+
+$(POWER_GROUPS)/cells.v:
+	@mkdir -p $(@D)
+	for lib in $(SCAN_LIBS); do case $$lib in *.gz) gzip -dc $$lib ;; *) cat $$lib ;; esac > $(@D)/$$(basename $$lib .gz); done
+	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(@D)/$(notdir $(lib:.gz=));) \
+		write_verilog -noattr $@"
+	for cell in TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)); do \
+		printf 'module %s();\nendmodule\n' $$cell; done >> $@
+
+$(POWER_GROUPS)/osb.spef: $(BUILD)/final/osb.def scripts/power_parasitics.tcl
+	@mkdir -p $(@D)
+	POWER_DEF=$< POWER_SPEF=$@ $(OPENROAD) -no_init -no_splash -exit -threads 4 -log $(@D)/osb_spef.log \
+		scripts/power_parasitics.tcl > /dev/null || { tail -n 30 $(@D)/osb_spef.log; exit 1; }
+
+# The workload's activity covers the whole run, as sign-off's does.
+$(POWER_GROUPS)/workload.saif: $(POWER_MODELS) $(BUILD)/final/osb.v $(POWER_SRC)tb/osb_tb.sv $(POWER_SRC)tb/osb_ref_pkg.sv
+	$(SIM_RUN) osb_tb $(POWER_MODELS) $(POWER_SRC)tb/osb_ref_pkg.sv $(POWER_SRC)tb/osb_tb.sv $(BUILD)/final/osb.v \
+		+test=workload +period_ns=$(POWER_PERIOD_NS) $(call SIM_ACTIVITY,osb_tb.dut,0,$@) \
+		> $(@D)/workload_sim.log 2>&1 || { tail -n 30 $(@D)/workload_sim.log; exit 1; }
+	grep -m 1 '^BENCH PASS' $(@D)/workload_sim.log
+
+$(POWER_GROUPS)/idle.saif: $(POWER_MODELS) $(BUILD)/final/osb.v tests/cases/idle/idle_tb.sv
+	$(SIM_RUN) idle_tb $(POWER_MODELS) tests/cases/idle/idle_tb.sv $(BUILD)/final/osb.v \
+		+period_ns=$(POWER_PERIOD_NS) +from_ps=$(POWER_IDLE_FROM_PS) +cycles=$(POWER_IDLE_CYCLES) \
+		$(call SIM_ACTIVITY,idle_tb.dut,$(POWER_IDLE_FROM_PS),$@) \
+		> $(@D)/idle_sim.log 2>&1 || { tail -n 30 $(@D)/idle_sim.log; exit 1; }
+	grep -m 1 '^IDLE PASS' $(@D)/idle_sim.log
+
+$(POWER_GROUPS)/workload.rpt: $(POWER_GROUPS)/workload.saif $(POWER_SPEF) scripts/power_groups.tcl $(POWER_LIMITS)
+	POWER_RUN=workload POWER_ACTIVITY=$< POWER_SCOPE=osb_tb/dut POWER_REPORT=$@ POWER_SIGNOFF=$(POWER_SO) \
+		POWER_DEF=$(BUILD)/final/osb.def $(POWER_REPORT_RUN) -log $(@D)/workload.log scripts/power_groups.tcl \
+		> /dev/null || { grep '^FAIL' $(@D)/workload.log; exit 1; }
+
+$(POWER_GROUPS)/idle.rpt: $(POWER_GROUPS)/idle.saif $(POWER_SPEF) scripts/power_groups.tcl $(POWER_LIMITS)
+	POWER_RUN=idle POWER_ACTIVITY=$< POWER_SCOPE=idle_tb/dut POWER_REPORT=$@ POWER_CYCLES=$(POWER_IDLE_CYCLES) \
+		$(POWER_REPORT_RUN) -log $(@D)/idle.log scripts/power_groups.tcl \
+		> /dev/null || { grep '^FAIL' $(@D)/idle.log; exit 1; }
+
+# The report must fail on a partial activity file, the workload's without the cells of bank 7, and on
+# a window that is not the workload's, the idle run's given in its place.
+POWER_PARTIAL = awk 'skip == 0 && /^\(INSTANCE g_bank\\\[7\\\]/ { skip = 1; base = depth } \
+	{ depth += gsub(/\(/, "(") - gsub(/\)/, ")"); if (!skip) print; else if (depth == base) skip = 0 }'
+
+power_groups_bad: $(POWER_GROUPS)/workload.saif $(POWER_GROUPS)/idle.saif $(POWER_SPEF)
+	$(POWER_PARTIAL) $(POWER_GROUPS)/workload.saif > $(POWER_GROUPS)/partial.saif
+	! cmp -s $(POWER_GROUPS)/workload.saif $(POWER_GROUPS)/partial.saif
+	! POWER_RUN=workload POWER_ACTIVITY=$(POWER_GROUPS)/partial.saif POWER_SCOPE=osb_tb/dut \
+		POWER_REPORT=$(POWER_GROUPS)/partial.rpt POWER_SIGNOFF=$(POWER_SO) POWER_DEF=$(BUILD)/final/osb.def \
+		$(POWER_REPORT_RUN) -log $(POWER_GROUPS)/partial.log scripts/power_groups.tcl > /dev/null
+	grep -m 1 '^FAIL .* nets have no activity' $(POWER_GROUPS)/partial.log
+	! POWER_RUN=workload POWER_ACTIVITY=$(POWER_GROUPS)/idle.saif POWER_SCOPE=idle_tb/dut \
+		POWER_REPORT=$(POWER_GROUPS)/short.rpt POWER_SIGNOFF=$(POWER_SO) POWER_DEF=$(BUILD)/final/osb.def \
+		$(POWER_REPORT_RUN) -log $(POWER_GROUPS)/short.log scripts/power_groups.tcl > /dev/null
+	grep -m 1 '^FAIL the activity covers' $(POWER_GROUPS)/short.log
+
 # EQUIVALENCE
 equiv: $(BUILD)/final/osb.v
 	$(EQUIV_RUN) $(BUILD) $(PLATFORM_DIR) $(RTL) macros/fakeregfile_128x64.v
@@ -583,18 +664,29 @@ ir_layers_bad: ir_layers
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the own
-# checks, each of which must also fail on its bad case, for release 1.1, then for the ECO on its
-# routed layout, and then for the 1.2 GHz grade. All of them run even when one fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# checks, each of which must also fail on its bad case, for each level. Release 1.1 and then the ECO
+# on its routed layout form one chain, and the 1.2 GHz grade and then osb_lp another, which starts
+# from the same patched copies. make -j2 signoff runs the two chains side by side; every level runs
+# even when another fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff
+.PHONY: signoff_release signoff_levels
+
+signoff: signoff_release signoff_levels
+
+signoff_release: gds handoff eco_synth eco_src osb_lp_src
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
-		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
+		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew power_groups power_groups_bad || status=1; \
 	$(MAKE) eco1_signoff || status=1; \
+	exit $$status
+
+signoff_levels: eco_synth eco_src osb_lp_src
+	status=0; \
 	$(MAKE) osb_1200_signoff || status=1; \
+	$(MAKE) osb_lp_signoff || status=1; \
 	exit $$status
 
 # PICTURE
@@ -708,7 +800,8 @@ $(ECO)/patch/patch.tsv: $(ECO)/stamps/patch
 # flow/eco1.tcl edits release 1.1's routed database, places and routes the change and fills,
 # which gives the ECO's filled database. Its closure, final database, GDS, views and own checks
 # are the block's own targets, run in the ECO's build folder.
-ECO_MAKE = $(MAKE) BUILD=$(ECO) ECO_LAYOUT=1 RTL="$(ECO_RTL)" PLACED_DEF=$(BUILD)/place/place.def
+ECO_MAKE = $(MAKE) BUILD=$(ECO) ECO_LAYOUT=1 RTL="$(ECO_RTL)" PLACED_DEF=$(BUILD)/place/place.def \
+	POWER_LIMITS=signoff/osb_eco1.limits.toml
 
 .PHONY: eco1 eco1_layout eco1_signoff eco1_picture
 
@@ -740,7 +833,7 @@ eco1_signoff: eco1_layout
 	status=0; \
 	signoff run signoff/osb_eco1.toml -D build=$(BUILD) --out $(ECO)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(ECO_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
-		xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew || status=1; \
+		xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew power_groups power_groups_bad || status=1; \
 	exit $$status
 
 # SPEED GRADE: 1.2 GHZ
@@ -751,7 +844,7 @@ eco1_signoff: eco1_layout
 GRADE      = $(BUILD)/osb_1200
 GRADE_MAKE = $(MAKE) BUILD=$(GRADE) RTL="$(ECO_RTL)" START_SYNTH=$(ECO)/synth \
 	GRADE_SETTINGS=flow/osb_1200.tcl GRADE_SDC=constraints/osb_1200.sdc PINS_LEF=views/osb.lef.gz \
-	PLACED_DEF=$(GRADE)/place/place.def
+	PLACED_DEF=$(GRADE)/place/place.def POWER_PERIOD_NS=0.833 POWER_LIMITS=signoff/osb_1200.limits.toml
 
 .PHONY: osb_1200_place osb_1200_equiv_placed osb_1200_layout osb_1200_signoff osb_1200_picture osb_1200_clock_pins
 
@@ -778,7 +871,7 @@ osb_1200_signoff: osb_1200_layout
 	signoff run signoff/osb_1200.toml -D build=$(BUILD) --out $(GRADE)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(GRADE_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
-		scan_en_slew || status=1; \
+		scan_en_slew power_groups power_groups_bad || status=1; \
 	exit $$status
 
 # POWER RECOVERY AT 1.1 GHZ: osb_lp
@@ -792,7 +885,7 @@ LP_SRC     = $(LP)/src
 LP_RTL     = $(addprefix $(LP_SRC)/,$(RTL))
 LP_PATCHES = lp/rtl.patch lp/tb.patch
 LP_MAKE    = $(MAKE) BUILD=$(LP) RTL="$(LP_RTL)" GRADE_SETTINGS=flow/osb_lp.tcl PINS_LEF=views/osb.lef.gz \
-	PLACED_DEF=$(LP)/place/place.def
+	PLACED_DEF=$(LP)/place/place.def POWER_LIMITS=signoff/osb_lp.limits.toml
 
 .PHONY: osb_lp_src osb_lp_place osb_lp_equiv_placed osb_lp_layout osb_lp_signoff osb_lp_picture osb_lp_clock_pins \
 	osb_lp_probes_bad
@@ -832,7 +925,7 @@ osb_lp_signoff: osb_lp_layout
 	signoff run signoff/osb_lp.toml -D build=$(BUILD) --out $(LP)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(LP_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
-		scan_en_slew || status=1; \
+		scan_en_slew power_groups power_groups_bad || status=1; \
 	exit $$status
 
 # MACRO CLOCK PROBE
