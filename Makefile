@@ -664,26 +664,27 @@ ir_layers_bad: ir_layers
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the own
-# checks, each of which must also fail on its bad case, for each level. Release 1.1 and then the ECO
-# on its routed layout form one chain, and the 1.2 GHz grade and then osb_lp another, which starts
-# from the same patched copies. make -j2 signoff runs the two chains side by side; every level runs
-# even when another fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# checks, each of which must also fail on its bad case, for each level. Every layout is built
+# first, since the grade's and osb_lp's [frozen] tables start from the ECO's final database. Then
+# release 1.1 and the ECO are signed off as one chain and the 1.2 GHz grade and osb_lp as another,
+# side by side under make -j2; every level runs even when another fails. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff_release signoff_levels
 
 signoff: signoff_release signoff_levels
 
-signoff_release: gds handoff eco_synth eco_src osb_lp_src
+signoff_release: gds handoff eco1_layout
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
-		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew power_groups power_groups_bad || status=1; \
+		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew \
+		power_groups power_groups_bad || status=1; \
 	$(MAKE) eco1_signoff || status=1; \
 	exit $$status
 
-signoff_levels: eco_synth eco_src osb_lp_src
+signoff_levels: eco1_layout osb_1200_layout osb_lp_layout
 	status=0; \
 	$(MAKE) osb_1200_signoff || status=1; \
 	$(MAKE) osb_lp_signoff || status=1; \
