@@ -345,3 +345,118 @@ has 5,626. Release 1.2's synthesized netlist has 5,654 um\ :sup:`2`, so at
 release 1.2's netlist, as the fix says, and sizes its outline for 48.2%,
 which the frozen core holds at 48.16%. The stop is unchanged and still holds
 the die to release 1.1's.
+
+Power recovery at 1.1 GHz
+-------------------------
+
+The plan of release 1.4 (*Specification*, section "Power recovery at 1.1 GHz") was read by two
+reviewers in turn, each with the requirements, the whole plan with its power
+section, the locked limits and the released design for its figures. The
+first read a plan that recovered power by layout alone, and its first
+finding moved the plan to gating the register files' clocks, which the
+second reviewer then read. The eight faults continue the numbering of the
+plan's own review, so they are cited as power rows 19 to 26. All eight were
+fixed in the plan before ``osb_lp`` was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 33 8 31 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - The layout alone can't recover 1.6 mW. Downsizing every BUFx12,
+       BUFx6f and BUFx4 by one step saves at most 0.48 mW, a third fewer
+       clock buffers about 0.4 mW, and the 1.5 mW of the ``op_data`` wires
+       over the upper bank row stays. The 1.2 GHz grade, laid out afresh,
+       spent 14.16 pJ a cycle in its logic against release 1.2's 14.18.
+       Meanwhile 47.3 of the register files' 47.4 mW is their ungated
+       ``rclk`` and ``wclk`` pins.
+     - high
+     - Each register file's read and write clocks are gated by the port's
+       enable (an RTL patch with its own review). The goal is ``power_mw``
+       at most 76.0 against about 72.5 expected. Layout recovery comes
+       second.
+     - Sign-off's ``power`` check and goal on ``osb_lp``, and the own power
+       report by group (``make power_groups``)
+   * - 20
+     - The own report's agreement of 2% with sign-off is 1.84 mW, wider
+       than the saving sought, so the report could read 90.4 mW where
+       sign-off reads 92.0 mW.
+     - medium
+     - The logic part (the total less the register files) must agree with
+       sign-off's within 0.3 mW, and so must each of internal, switching
+       and leakage power.
+     - The own report against sign-off on release 1.2 and on ``osb_lp``,
+       and its bad case
+   * - 21
+     - Recovery at release 1.1's margins (10 ps after the tree, 5 ps on the
+       global route) takes each path that it touches down to them. The
+       first layout at 833 ps, repaired to those margins, ended +1.6 ps
+       after routing, not the +10 ps asked.
+     - medium
+     - ``osb_lp`` repairs at the 1.2 GHz grade's margins of 20 ps and
+       12 ps, which ended +19.5 ps at sign-off.
+     - Sign-off's setup on ``osb_lp``, at least +10 ps
+   * - 22
+     - The byte-for-byte check before a shared script's change lands
+       compares placed databases, but the levers live in the tree, repair
+       and route stages after placement, and ``osb_eco1`` reruns the ECO
+       and final stages from release 1.1's routed database. A broken
+       default would show only at the next ``make signoff``, after landing.
+     - medium
+     - Such a change lands only after release 1.1's, release 1.2's and the
+       1.2 GHz grade's final DEF and views manifest are rebuilt equal to the
+       release build's.
+     - The comparison run before landing, and ``[[rebuilt]]`` and
+       ``[frozen]`` in the clean-checkout ``make signoff``
+   * - 23
+     - Judged at global route with the placed netlist's activity, the tree
+       buffers, hold cells and repair buffers carry no activity, so the
+       report either fails at every judgment or can't see the clock lever.
+     - low
+     - The report reads the activity of a simulation of the netlist that
+       it reads, and still fails on a partial activity file.
+     - The own report's bad case with a partial activity file
+   * - 24
+     - The block's clock-gate wrapper is an ICGx1. Into a register file's
+       clock pin of 25 fF it gives about 290 ps of edge at SS and 141 to
+       151 ps of delay, against 60 ps of clock-pin slew at TT and the
+       macro's transition limit of 227 ps, on all 16 pins.
+     - high
+     - The register files' gates are a wrapper of their own
+       (``osb_macro_clock_gate``) around ICGx5, about 46 ps of edge at TT
+       and 50 ps of delay at SS into 27 fF. The tree stage holds them
+       ``dont_touch``, and repair never takes a DC gate.
+     - Sign-off's electrical and clock-slew checks on ``osb_lp``, and the
+       own clock report
+   * - 25
+     - The macro branch has no delay to give back. The tree stage can only
+       add delay stages, and the branches have none, so a gate behind each
+       BUFx12 would move the advance from 43.6 to 53.3 ps down to about 14
+       to 23 ps with ICGx5, or to -78 to -88 ps with ICGx1, against the
+       40 to 80 ps that the clock report asks, and macro input hold at FF
+       would lose 17 to 60 ps.
+     - high
+     - Each register file's two gates take the place of its BUFx12 on the
+       branch's pair net (a BUFx12 into 50 fF and an ICGx5 into 25 fF both
+       take 47 to 50 ps at SS). The tree stage does so under the setting
+       ``macro_gates``, whose absence keeps the trees of releases 1.1 to
+       1.3.
+     - The own clock report's macro advance on ``osb_lp``, hold at FF, and
+       ``[[rebuilt]]`` of the released views
+   * - 26
+     - The enable budget left out the gate. The gate samples its enable one
+       gate delay ahead of the macro pin, with 45 to 52 ps of setup, so the
+       worst ``ren_in`` path (+100.3 ps in R42) falls to about -43 ps with
+       ICGx1 or +55 ps with ICGx5, and a miss drops the read.
+     - medium
+     - The window is 909 ps less the advance and the gate's delay, less the
+       gate's setup and 25 ps, about 734 ps with ICGx5. No DC cell is used
+       for these gates, and the paths into their enables are a class of
+       their own.
+     - Sign-off's setup on ``osb_lp``, and the path-class report's
+       ``macro_enable`` class

@@ -1116,6 +1116,176 @@ shorten the early paths, most at FF.
 The measured figures of the grade are in the release notes, section
 "Release 1.3".
 
+Power recovery at 1.1 GHz
+-------------------------
+
+The GPU carries 528 copies, so each milliwatt of the block costs about half
+a watt of the chip. Release 1.2 draws 92.1 mW on the workload at the
+typical corner. We split it by group with the project's own power report
+(``make power_groups``), which simulates the routed netlist on the workload
+and at idle and reads that activity with the extracted parasitics. On
+release 1.2's layout (run R58's build) it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - Group
+     - Cells
+     - Workload
+     - Idle
+   * - Register files, ``rclk`` and ``wclk`` pins
+     - 8
+     - 47.35 mW
+     - 47.35 mW
+   * - Register files, other pins and leakage
+     - 8
+     - 1.19 mW
+     - 1.03 mW
+   * - Register files, the 3.5 mW each that the limits add
+     - 8
+     - 28.00 mW
+     - 28.00 mW
+   * - Buffers and inverters outside the clock tree
+     - 16,358
+     - 6.17 mW
+     - 0.01 mW
+   * - Registers
+     - 7,028
+     - 4.79 mW
+     - 0.57 mW
+   * - Other logic
+     - 22,626
+     - 2.21 mW
+     - 0.01 mW
+   * - Clock tree (trunk, levels under the gates, macro branch)
+     - 625
+     - 2.12 mW
+     - 1.07 mW
+   * - Clock gates
+     - 72
+     - 0.24 mW
+     - 0.06 mW
+
+The register file's Liberty charges 1.345 pJ on each edge of ``rclk`` and of
+``wclk``, whatever the enables are, and ``osb_sram_1r1w`` tied both pins to
+``core_clk``. Eight macros, two pins and two edges at 1.1 GHz make the
+47.3 mW, spent on every cycle, at idle as well. On the workload ``ren_in`` is
+high in 89% of the cycles and ``wen_in`` in 26%. The block already gated its
+register groups (only 467 of its 7,028 registers are clocked on every
+cycle), but not its largest clock loads. The layout alone can recover about
+1 mW at most (design review, power row 19).
+
+The change
+~~~~~~~~~~
+
+Each register file's read clock and write clock come through a clock gate
+of their own, ``osb_macro_clock_gate`` in ``osb_sram_1r1w``. The read gate is
+enabled by the cycle's read enable and the write gate by ``write_valid``, and
+both have their test enable on ``scan_en``. The macro acts on an edge only
+with the port's enable high, so a macro clocked only on its accesses reads
+and writes as before, and no port sees a difference. The change is a patch
+(``lp/rtl.patch``) applied after ECO 1's to a copy of the RTL, so that
+``rtl/`` stays at the frozen commit and releases 1.1 to 1.3 rebuild byte for
+byte. The level that lays it out is ``osb_lp``, in release 1.2's slot with
+release 1.2's LEF.
+
+- Cell. A macro clock pin with its wire loads the gate with about 25 fF.
+  The block's ICGx1 would give it about 290 ps of edge at SS, against the
+  macro's transition limit of 227 ps, so the gate is ICGx5 (LVT). The tree
+  stage holds it ``dont_touch``, and repair takes no DC gate, whose enable
+  setup is 60 to 110 ps at SS.
+- Place. Each macro's two gates take the place of the BUFx12 that drove its
+  clock pins on the macro branch, fed from the branch's pair net and placed
+  beside the pins (setting ``macro_gates``). The branch is aimed at the
+  macro pins through the gates as before, 50 ps ahead of the registers' mean
+  on the placement's estimate.
+- Enable window. The gate samples its enable at its own clock pin, one gate
+  delay ahead of the macro pin, with its enable setup. The window is
+  909 ps - (advance + gate delay) - gate setup - 25 ps of uncertainty. With
+  about 66 ps of advance, 65 ps of gate delay (clock pin to macro pin) and
+  56.5 ps of setup at SS, that is about 695 ps. The worst enable path in
+  run R61 (``u_read_seq.i_source[0]`` into bank 3's read gate) has +68.3 ps.
+  A gate that missed its enable would drop the edge with ``ren_in`` high,
+  and the read would be lost rather than late.
+- Hold. Macro input hold at FF needs the data about 58 ps after the macro
+  clock. Keeping the advance keeps that budget, and the gates' enables have
+  at least 84.9 ps of hold at FF.
+- Shift. The macros are in no chain. With ``scan_en`` high both gates pass
+  every edge, so shift clocks the macros as before.
+- Expected power. Read clocks 23.65 mW x 0.89 and write clocks 23.65 mW x
+  0.26 bring the macros' clock pins from 47.3 to about 27.4 mW, and the
+  block from 92.1 to about 72.5 mW with the gates' own power. At idle the
+  macros' clock power falls to nearly nothing. The goal is ``power_mw`` at
+  most 76.0.
+
+The probe bench checks on every macro that its clocks pulse on exactly the
+cycles with the port's enable (or ``scan_en``) high (``+macro_clocks=1``),
+since a gate stuck on changes no port.
+
+Layout of osb_lp
+~~~~~~~~~~~~~~~~
+
+``osb_lp`` synthesizes the patched copy and lays it out afresh at 909 ps with
+``flow/osb_lp.tcl``. Pins come from release 1.2's LEF, and the outline is the
+frozen one. Synthesis gives the patched netlist 56 um\ :sup:`2` more than
+release 1.2's, mostly on the read enables that now feed the gates, and at
+48.2% it asks for the next die height (run R60). The outline is sized for
+48.6%, which the frozen core holds at 48.50%. Repair runs at the 1.2 GHz
+grade's margins, 20 ps after the tree and 12 ps on the global route. No
+downsizing for power was run after routing. The gating alone left 3.4 mW
+under the goal, and power row 19 bounds what the layout could give.
+
+Measured figures of ``osb_lp`` (sign-off of run R61 unless a row says
+otherwise):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - Figure
+     - Target
+     - ``osb_lp``
+   * - Power on the workload, TT
+     - at most 76.0 mW
+     - 72.6 mW (release 1.2: 92.1 mW)
+   * - Register files' clock pins, workload (own report)
+     - about 27.4 mW
+     - 27.30 mW (release 1.2: 47.35 mW)
+   * - Power at idle (own report, with the limits' 28 mW)
+     - none
+     - 30.5 mW, 2.5 mW of it simulated (release 1.2: 78.1 mW, 50.1 mW
+       simulated)
+   * - Setup at SS, func
+     - at least +10 ps
+     - +44.8 ps; macro enables +68.3 ps (own report)
+   * - Hold at SS, TT, FF
+     - at least +6 ps
+     - +31.0, +18.3, +9.2 ps in func and in shift
+   * - Macro advance at SS
+     - 40 to 80 ps, 60 aimed
+     - 57.9 to 68.8 ps (own clock report)
+   * - Macro clock pin slew
+     - 60 ps at TT, 227 ps at SS
+     - 34.7 to 36.5 ps at TT, 51.9 to 54.1 ps at SS
+   * - ``core_clk`` insertion and skew at SS
+     - skew near 36.6 ps
+     - 305.1 ps mean, 29.1 ps skew (release 1.2: 257.7 ps, 36.6 ps)
+   * - SLVT share
+     - at most 28%
+     - 5.12%
+   * - Static IR drop, VDD and VSS
+     - at most 1.5% each
+     - 0.82%, 0.85% (estimate)
+   * - Throughput, latency
+     - 512 bits, at most 6 cycles
+     - 512 bits, 5 cycles
+
+The tree builder made the ``core_clk`` tree of ``osb_lp`` 7 to 9 levels deep,
+against 5 to 6 in release 1.1 and 6 to 7 in the 1.2 GHz grade, with the same
+settings, so its insertion is 47 ps longer than release 1.2's. The partition
+balances each layout to its own views.
+
 Figures
 -------
 
