@@ -27,34 +27,66 @@ Figures marked *(estimate)* rest on the register file's typical-only model.
 Speed grades
 ------------
 
-Release 1.3 comes in two grades, which share the outline, the pins and the
+Release 1.4 comes in two grades, which share the outline, the pins and the
 abstract, so the partition places either in the same slot on the same grid.
-The rest of these notes describe the 1.1 GHz grade, release 1.2, unless a
-paragraph names the grade.
+The rest of these notes describe release 1.2's layout, which the 1.1 GHz
+grade's placement follows, unless a paragraph names the level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 54
+   :widths: 22 14 64
 
-   * - Grade
+   * - Level
      - Core period
      - Views
-   * - ``osb_eco1`` (release 1.2)
+   * - ``osb_lp``, the 1.1 GHz grade of release 1.4
      - 909 ps
-     - ``views/osb.lef.gz``, and ``views/osb_slow.lib.gz``,
-       ``osb_typical.lib.gz``, ``osb_fast.lib.gz``, ``osb_func.sdc.gz``,
-       ``osb_shift.sdc.gz`` and ``MANIFEST.sha256`` in ``views/``
-   * - ``osb_1200``
+     - ``views/osb.lef.gz``, and ``osb_slow.lib.gz``, ``osb_typical.lib.gz``,
+       ``osb_fast.lib.gz``, ``osb_func.sdc.gz``, ``osb_shift.sdc.gz`` and
+       ``MANIFEST.sha256`` in ``views/osb_lp``
+   * - ``osb_1200``, the 1.2 GHz grade
      - 833 ps
      - ``views/osb.lef.gz`` (the same file), and the same six names in
        ``views/osb_1200``
+   * - ``osb_eco1``, release 1.2
+     - 909 ps
+     - ``views/osb.lef.gz`` (the same file), and the same six names in
+       ``views/``; still built and signed off, no longer the 1.1 GHz grade
 
-The timing views and constraints of one grade must not be mixed with the
-other's. The grade's ports keep the budgets in ps given under `Port budgets`_,
-since they are the neighbours' own delays, and its functional constraints time
-``core_clk`` at 833 ps with the same uncertainties. The grade's tree differs
-from release 1.2's, so the partition balances each grade to its own views.
-The project's clock report timed the grade (R58's layout) at SS and FF:
+The timing views and constraints of one level must not be mixed with
+another's. The grades' ports keep the budgets in ps given under `Port
+budgets`_, since they are the neighbours' own delays.
+
+In ``osb_lp`` each register file's ``rclk`` and ``wclk`` come through a clock
+gate (ICGx5) enabled by the port's read or write enable, so the macros are
+clocked only on their accesses. The gates sit inside the block on the macro
+branch, and nothing at the block's pins changes. With ``scan_en`` high both
+gates pass every edge, so scan shift clocks the macros as before. The
+1.2 GHz grade keeps its macros ungated in this release.
+
+``osb_lp``'s tree differs from release 1.2's, so the partition balances each
+level to its own views. The project's clock report timed ``osb_lp`` (R61's
+layout, which R63 rebuilt byte for byte) at SS and FF:
+
+======  ==============================  =======  ==============================  ======
+Corner  ``core_clk`` mean (min to max)  Skew     ``ring_clk`` mean (min to max)  Skew
+======  ==============================  =======  ==============================  ======
+SS      305.1 ps (290.4 to 319.5)       29.1 ps  348.6 ps (347.4 to 350.7)       3.3 ps
+FF      173.6 ps (163.8 to 186.7)       23.0 ps  190.2 ps (188.7 to 192.4)       3.6 ps
+======  ==============================  =======  ==============================  ======
+
+Its ``core_clk`` insertion at SS is 47 ps longer than release 1.2's, because
+the tree builder chose a deeper tree (7 to 9 levels against 5 to 6). The
+hand-off constraints of ``osb_lp`` refer the budgets to
+``u_accum.g_entry[0].entry[296]`` for ``core_clk``. Its clock pins accept the
+same transitions as release 1.2's, with at least 10.0 ps of hold at FF and
+28.0 ps at SS at the ends of the range (``make osb_lp_clock_pins`` on R61's
+layout). It draws 72.6 mW on the workload at the typical corner, 56.5 mW of
+it in the macros with 3.5 mW each beyond their Liberty (estimate), and
+30.5 mW at idle by the own power report, 28 mW of which is the limits' fixed
+3.5 mW a macro. Its static drop is at most 5.96 mV (0.85%) on either rail.
+
+The 1.2 GHz grade, timed by the same report on R58's layout:
 
 ======  ==============================  =======  ==============================  ======
 Corner  ``core_clk`` mean (min to max)  Skew     ``ring_clk`` mean (min to max)  Skew

@@ -299,7 +299,7 @@ That branch is the one that line and branch coverage leave open on the
 patched copy.
 
 The 1.2 GHz grade (release 1.3)
-------------------------------
+-------------------------------
 
 The grade has release 1.2's function, so release 1.2's patched bench judges
 it unchanged, with the same twelve runs and the same probe bench. The runs
@@ -311,6 +311,47 @@ period that the mode is signed off at. The grade's routed netlist also passes
 the scan shift simulation and the equivalence checker's proof against the
 patched RTL, and the four-state check runs on the patched RTL as for release
 1.2 (run R58).
+
+osb_lp (release 1.4)
+--------------------
+
+``osb_lp`` has release 1.2's function with each register file's clocks gated
+by the port's enables (``lp/rtl.patch``). The locked port bench and release
+1.2's test patch run unchanged on the patched copy, with the same twelve
+runs, and sign-off runs them on its synthesized and routed netlists too.
+
+A gate stuck on, or one that passes an edge the port does not use, changes
+no port, since the macro acts only with its enable high. ``lp/tb.patch`` adds
+to the probe bench a checker bound to every register file
+(``osb_clock_probe``), run with ``+macro_clocks=1`` in all twelve probe runs.
+At each core edge it takes ``ren_in``, ``wen_in`` and ``scan_en``, the values
+that the gate's latch holds, and counts the rises of ``rclk`` and ``wclk``
+from one falling edge to the next. A pin must pulse exactly once when its
+enable or ``scan_en`` is high and never otherwise. The run fails if the
+checker is bound to no macro, a bank has other than one, or no pulse was
+seen. On the workload the read clocks pulsed on 89% of the macro-cycles
+and the write clocks on 26%.
+
+``make osb_lp_probes_bad`` builds three broken copies in Verilator, as
+sign-off builds the bench, and each must fail on the workload:
+
+.. code-block:: text
+
+   read gate stuck on:     rclk of the macro of bank 0 pulsed at a core_clk edge where ren_in and scan_en were low
+   write gate stuck off:   wclk of the macro of bank 0 did not pulse at a core_clk edge where wen_in was high
+   read gate a cycle late: rclk of the macro of bank 0 did not pulse at a core_clk edge where ren_in was high
+
+The port bench alone passes the first copy in both simulators. It also passes
+the second copy in the four-state simulator, because it compares
+``op_data`` and ``wb_data`` with ``!=``, which unknown data from a macro that
+was never written does not fail. Sign-off's two-state run fails that copy.
+The bench is locked, so the gap stays, and the probe check covers it. The
+``scan_en`` side of the check was run only on a scratch harness of eight bare
+wrappers, since no run raises ``scan_en``.
+
+The routed netlist of ``osb_lp`` also passes the scan shift simulation, the
+four-state check on the patched RTL and the equivalence checker's proof
+against the patched RTL (runs R61 and R63).
 
 What the bench does not check
 -----------------------------
@@ -340,8 +381,12 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in the control logic, and
-runs both benches against each. Two of the control draw are not caught by a
-run:
+runs both benches against each. With both benches it catches 100% and 95%
+(control). The release bars count the port bench alone, which catches 100%
+and 90% (control): mutant 106 (``op_issue & op_used`` stuck at 1 in bank 6's
+read enable) reads the macro in cycles whose data no output uses, and only
+the probe bench's read count catches it. Two of the control draw are not
+caught by any run:
 
 - Mutant 98 (a bank's Q load enable stuck at 1) is set aside by the sign-off
   command as a change that only loads reads which no output uses.
