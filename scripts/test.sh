@@ -12,17 +12,19 @@ mkdir -p build
 make eco_src osb_lp_src BUILD=$BUILD
 
 # FUNCTION
-# The testbench, coverage and mutants run beside the flow, on cores of their own, and then the
-# design and bench checks of ECO 1 and of osb_lp on their patched copies, so that their patches keep
-# applying.
+# The testbench, coverage and mutants run beside the flow, on cores of their own, and so do the
+# design and bench checks of ECO 1 and of osb_lp on their patched copies, so that their patches
+# keep applying.
+signoff run signoff/osb.toml --only lock,design,bench,coverage,mutants --out build/test-function -j 4 \
+    > build/test-function.log 2>&1 &
+function_job=$!
 {
     status=0
-    signoff run signoff/osb.toml --only lock,design,bench,coverage,mutants --out build/test-function -j 4 || status=1
     signoff run signoff/osb_eco1.toml -D build=$BUILD --only lock,design,bench --out build/test-eco-function -j 4 || status=1
     signoff run signoff/osb_lp.toml -D build=$BUILD --only lock,design,bench --out build/test-lp-function -j 4 || status=1
     exit $status
-} > build/test-function.log 2>&1 &
-function_job=$!
+} > build/test-patched-function.log 2>&1 &
+patched_job=$!
 
 # FLOW THROUGH PLACEMENT
 # The grade and osb_lp place side by side, at half the threads each.
@@ -35,21 +37,39 @@ lp_job=$!
 make osb_1200_place BUILD=$BUILD THREADS=$((THREADS / 2)) || flow_status=$?
 wait $lp_job || flow_status=$?
 cat build/test-lp-place.log
-
-function_status=0
-wait $function_job || function_status=$?
-cat build/test-function.log
-[ $function_status -eq 0 ] || { echo "TEST FAIL: function checks"; exit 1; }
 [ $flow_status -eq 0 ] || { echo "TEST FAIL: flow through placement"; exit 1; }
 
-# EQUIVALENCE OF THE PLACED NETLIST
-make equiv_placed BUILD=$BUILD THREADS=$THREADS
-make osb_1200_equiv_placed BUILD=$BUILD THREADS=$THREADS
-make osb_lp_equiv_placed BUILD=$BUILD THREADS=$THREADS
+# EQUIVALENCE OF THE PLACED NETLIST AND EARLY SIGN-OFF
+# The three levels side by side, each check in a log of its own.
+pids=""
+for level in osb osb_1200 osb_lp; do
+    case $level in
+    osb) target=equiv_placed; config=signoff/osb.toml; def=$BUILD/place/place.def; out=build/test-early ;;
+    *) target=${level}_equiv_placed; config=signoff/$level.toml; def=$BUILD/$level/place/place.def; out=build/test-early-$level ;;
+    esac
+    make $target BUILD=$BUILD THREADS=2 > build/test-equiv-$level.log 2>&1 &
+    pids="$pids $!:equiv-$level"
+    signoff run $config -D build=$BUILD --early $def --out $out > build/test-early-$level.log 2>&1 &
+    pids="$pids $!:early-$level"
+done
+late_status=0
+for entry in $pids; do
+    pid=${entry%%:*}
+    name=${entry#*:}
+    if wait $pid; then
+        tail -n 1 build/test-$name.log
+    else
+        cat build/test-$name.log
+        echo "TEST FAIL: $name"
+        late_status=1
+    fi
+done
 
-# EARLY SIGN-OFF ON THE PLACED LAYOUT
-signoff run signoff/osb.toml --early $BUILD/place/place.def --out build/test-early
-signoff run signoff/osb_1200.toml -D build=$BUILD --early $BUILD/osb_1200/place/place.def --out build/test-early-1200
-signoff run signoff/osb_lp.toml -D build=$BUILD --early $BUILD/osb_lp/place/place.def --out build/test-early-lp
+function_status=0
+wait $function_job || function_status=1
+wait $patched_job || function_status=1
+cat build/test-function.log build/test-patched-function.log
+[ $function_status -eq 0 ] || { echo "TEST FAIL: function checks"; exit 1; }
+[ $late_status -eq 0 ] || exit 1
 
 echo "TEST PASS"
