@@ -47,3 +47,19 @@ osb_eco1,setup_slack_ns,0.038527
 osb_eco1,synth_cells,36572
 osb_eco1,timed_endpoints,32695
 osb_eco1,wire_length_um,451488
+osb_lp,bench_array_bits_per_cycle,512
+osb_lp,bench_cycles,10569
+osb_lp,bench_operand_latency_cycles,5
+osb_lp,cell_area_um2,6567.14
+osb_lp,core_area_um2,16405.3
+osb_lp,die_area_um2,16975.1
+osb_lp,excepted_endpoints,194
+osb_lp,exceptions,12
+osb_lp,hold_slack_ns,0.00922
+osb_lp,max_delays_ns,0.909
+osb_lp,period_ns,0.909
+osb_lp,power_mw,72.6225
+osb_lp,setup_slack_ns,0.044758
+osb_lp,synth_cells,36923
+osb_lp,timed_endpoints,32727
+osb_lp,wire_length_um,460633
