@@ -1,6 +1,218 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 recovers power at 1.1 GHz. The level ``osb_lp`` is release 1.2's
+function with each register file's read and write clocks gated by the
+port's enables, laid out afresh at 909 ps in release 1.2's slot with release
+1.2's LEF (*Specification*, section "Power recovery at 1.1 GHz"). It becomes
+the 1.1 GHz grade's layout. The 1.2 GHz grade is release 1.3's, with its
+macros ungated, and release 1.2 stays built and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - RTL
+     - The frozen RTL (05f4f02) with ``eco/rtl.patch`` and ``lp/rtl.patch``, on a
+       copy that make patches; the test patches ``eco/tb.patch`` and
+       ``lp/tb.patch``
+   * - 1.1 GHz grade (``osb_lp``)
+     - Layout, flow scripts and views of commit a82eb3e; Liberty, constraints
+       and manifest in ``views/osb_lp``, LEF shared with release 1.2
+   * - 1.2 GHz grade (``osb_1200``)
+     - Release 1.3's: layout and views of commit 4905df6, in ``views/osb_1200``
+   * - Release 1.2 (``osb_eco1``)
+     - Layout and views of fc08802, in ``views/``
+   * - Sign-off
+     - Run R63, ``make -j2 signoff`` on a clean checkout of db03a46: SIGNOFF
+       PASS for ``osb``, ``osb_eco1``, ``osb_1200`` and ``osb_lp``, every
+       ``[[rebuilt]]`` and ``[frozen]`` check passing; own checks pass on the
+       four layouts and their bad cases fail
+   * - Release bars
+     - Run R64, ``signoff run signoff/osb_lp.toml --release`` on R63's build
+       with R63's record (commit 7855a5d): SIGNOFF PASS (31 passed, lock 3 of
+       3, record 18 of 18); at the release bars the mutants score 100% and
+       90% (control), with mutants 101 and 106 surviving as in release 1.3
+   * - Run records
+     - "R60 to R62: osb_lp", and "R63 and R64: release 1.4"
+   * - Integration notes
+     - ``doc/integration.rst``, section "Speed grades"
+
+Changes from 1.3
+~~~~~~~~~~~~~~~~
+
+- **RTL, by patch.** ``lp/rtl.patch`` puts ``osb_macro_clock_gate`` (ICGx5,
+  test enable on ``scan_en``) on each register file's ``rclk`` and ``wclk`` in
+  ``osb_sram_1r1w``, enabled by the read enable and by ``write_valid``.
+  ``osb_bank`` passes ``scan_en`` down. ``rtl/`` stays at the frozen commit.
+- **Probe bench, by patch.** ``lp/tb.patch`` adds the macro clock check
+  (``+macro_clocks=1``): each register file's clocks pulse on exactly the
+  cycles with the port's enable or ``scan_en`` high. ``make
+  osb_lp_probes_bad`` runs it on three broken copies, and each fails.
+- **Tree stage.** Under the setting ``macro_gates`` the tree stage takes each
+  register file's two gates off ``core_clk``, places them where the branch's
+  BUFx12 stood, aims the branch at their clock pins and holds them
+  ``dont_touch``. Without it the stage builds releases 1.1 to 1.3 as before,
+  which run R62 showed byte for byte on all three.
+- **Level.** ``flow/osb_lp.tcl`` holds ``osb_lp``'s settings by stage: no DC
+  clock gate, the outline sized for 48.6% (48.50% in the frozen core), pins
+  from release 1.2's LEF, the 1.2 GHz grade's repair margins (20 ps and
+  12 ps), the macro gates and a ``macro_enable`` path class.
+- **Reports.** The own clock report gives the register files' clock-pin slew
+  at SS, TT and FF and fails over sign-off's 60 ps at TT or the Liberty's
+  227 ps. ``make power_groups`` splits the power by group on the workload
+  and at idle, from a simulation of the routed netlist, and holds its logic
+  part to sign-off's within 0.3 mW. Both have bad cases, and both run on
+  every level in ``make signoff``.
+- **Sign-off.** ``signoff/osb_lp.toml`` includes the locked
+  ``signoff/osb_lp.limits.toml`` (``power_mw`` at most 76.0), has release
+  1.2's modes, crossings, macros, inserted scan ports and power workload,
+  the probe bench with the clock check, the ``ir_drop_pct`` goal of 1.5, a
+  ``[frozen]`` table against release 1.2's final database for ports, pins,
+  pin order and outline, and holds its LEF equal to ``views/osb.lef.gz``.
+  ``make signoff`` now builds every layout first and then signs off two
+  chains side by side under ``make -j2``.
+- **CI** also runs the design and bench checks on ``osb_lp``'s copy, its flow
+  through placement with the floorplan and scan check, its placed
+  equivalence and its early sign-off.
+
+Power by group
+~~~~~~~~~~~~~~
+
+From the own power report at the typical corner, release 1.2 on R58's
+layout and ``osb_lp`` on R61's (which R63 rebuilt byte for byte). Each row is
+internal, switching and leakage together. The limits add 3.5 mW per register
+file in both, on the workload and at idle alike.
+
+==========================================  ==========  ==========  ==========  ==========
+Group                                       1.2 work    1.2 idle    lp work     lp idle
+==========================================  ==========  ==========  ==========  ==========
+Register files, ``rclk`` and ``wclk`` pins  47.35 mW    47.35 mW    27.30 mW    0.00 mW
+Register files, other pins and leakage      1.19 mW     1.03 mW     1.19 mW     1.03 mW
+Clock tree, trunk                           0.71 mW     0.71 mW     0.67 mW     0.67 mW
+Clock tree, under the clock gates           1.06 mW     0.00 mW     1.18 mW     0.00 mW
+Clock tree, macro branch and macro gates    0.35 mW     0.35 mW     0.27 mW     0.13 mW
+Clock gates of the register groups          0.24 mW     0.06 mW     0.20 mW     0.05 mW
+Registers                                   4.79 mW     0.57 mW     5.00 mW     0.58 mW
+Buffers and inverters outside the tree      6.17 mW     0.01 mW     6.43 mW     0.02 mW
+Other logic                                 2.21 mW     0.01 mW     2.33 mW     0.02 mW
+Limits' figure, 8 x 3.5 mW                  28.00 mW    28.00 mW    28.00 mW    28.00 mW
+Total                                       92.07 mW    78.10 mW    72.57 mW    30.49 mW
+Sign-off on the workload                    92.14 mW                72.62 mW
+==========================================  ==========  ==========  ==========  ==========
+
+The logic part (the total less the register files) read 15.53 mW against
+sign-off's 15.61 on release 1.2 and 16.08 against 16.15 on ``osb_lp``, each
+component within 0.05 mW. Only 467 of the 7,028 registers are clocked on every
+cycle in both.
+
+Figures of osb_lp
+~~~~~~~~~~~~~~~~~
+
+Sign-off of R63 gives timing, power and IR; the own reports give the clock,
+cell and path-class figures. Hold at the clock-pin range is from ``make
+osb_lp_clock_pins`` on R61's layout in the work tree.
+
+==========================================  ========================  ========================
+Figure                                      Release 1.2 (R49)         ``osb_lp`` (R63)
+==========================================  ========================  ========================
+Power on the workload (typical corner)      92.1 mW                   72.6 mW
+Leakage in that power                       1.06 mW                   1.08 mW
+Setup at SS / TT / FF, func                 +38.5 / +153.1 / +214.9   +44.8 / +154.1 / +211.3
+Hold func and shift, SS / TT / FF           +28.1 / +18.3 / +9.3 ps   +31.0 / +18.3 / +9.2 ps
+Hold at the range's ends, FF / SS (worst)   +9.1 / +15.3 ps           +10.0 / +28.0 ps
+Static drop VDD / VSS, sign-off             6.32 / 7.08 mV            5.71 / 5.96 mV
+core_clk insertion mean at SS / FF          257.7 / 147.1 ps          305.1 / 173.6 ps
+core_clk skew at SS / FF                    36.6 / 24.8 ps            29.1 / 23.0 ps
+Register files ahead at SS                  43.7 to 53.4 ps           57.9 to 68.8 ps
+Macro clock pin slew at TT / SS             not measured              34.7 to 36.5 / 51.9 to 54.1 ps
+Placed cells, SLVT share                    46,709, 2.74%             47,522, 5.12%
+Utilization at the floorplan / final        48.0% / 53.7%             48.50% / 54.3%
+Scan flops, chain lengths                   7,020, 874 to 892         7,020, 877 to 878
+==========================================  ========================  ========================
+
+Setup by path class at SS in func, from the own path-class report, with the
+port's driver on the clock pins:
+
+================  =========================  ==========================
+Class             Release 1.2                ``osb_lp``
+================  =========================  ==========================
+wb_in             +38.3 ps                   +40.9 ps
+residency         +32.8 ps                   +50.0 ps
+macro_enable      (no gates)                 +68.3 ps
+bf16              +83.5 ps                   +81.6 ps
+fill_in           +63.3 ps                   +90.2 ps
+crossbar          +117.1 ps                  +90.4 ps
+other             +53.5 ps                   +93.7 ps
+dop_in            +70.1 ps                   +103.9 ps
+op_out            +112.0 ps                  +106.2 ps
+wb_out            +79.1 ps                   +115.9 ps
+macro_in          +100.1 ps                  +123.8 ps
+fill_out          +57.4 ps                   +142.4 ps
+scan_in           +187.4 ps                  +169.8 ps
+dop_out           +210.6 ps                  +217.7 ps
+acc_in            +137.4 ps                  +237.3 ps
+scan_out          +228.0 ps                  +239.7 ps
+ring_crossing     +316.4 ps                  +354.5 ps
+macro_out         +582.5 ps                  +586.0 ps
+reset             +748.8 ps                  +749.1 ps
+================  =========================  ==========================
+
+Views
+~~~~~
+
+``views/osb_lp`` holds ``osb_lp``'s timing views and constraints, and its LEF
+is release 1.2's ``views/osb.lef.gz``. ``make osb_lp_layout`` on a clean
+checkout builds these files, and R63's ``rebuilt`` check found every
+committed file equal to the built one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - File
+     - Contents
+     - SHA-256
+   * - ``views/osb.lef.gz``
+     - Abstract, shared with release 1.2 and the 1.2 GHz grade
+     - ``07733268c194dbc625859a9e8e61254891bf646df654b57d1aec5ae52fe9118e``
+   * - ``views/osb_lp/osb_slow.lib.gz``
+     - Timing view at SS, 0.63 V, 100 C
+     - ``31198c3936b7265c728454751fef493ba14a44b07cc50c1f2b12bf1afbc7d295``
+   * - ``views/osb_lp/osb_typical.lib.gz``
+     - Timing view at TT, 0.70 V, 25 C
+     - ``2b5249a81459bf766f7c32cd31b98c5731b969cbbf802feba53ecedfac1ec2e4``
+   * - ``views/osb_lp/osb_fast.lib.gz``
+     - Timing view at FF, 0.77 V, 0 C
+     - ``440217529ddf2665813372fd7028bbd5841e889c5ee18c5fca60991acf3c3d5e``
+   * - ``views/osb_lp/osb_func.sdc.gz``
+     - Constraints, functional mode, at 909 ps
+     - ``03ae314f5c0c71f1977a89b1663b9f4fa8cc0e176af315b3b91e10df17e5fc42``
+   * - ``views/osb_lp/osb_shift.sdc.gz``
+     - Constraints, scan shift
+     - ``9b27dd8a42e6dfdfd8eb14e01104f881c34c8a361dfa7c24ff41ecff78be7f8b``
+   * - ``views/osb_lp/MANIFEST.sha256``
+     - Checksums of the GDS, netlist and SPEF
+     - ``648917065b99d4066685d1fc911e8685b509f2215708624d173e877a3e0bb049``
+
+Limitations
+~~~~~~~~~~~
+
+- Power and drop are estimates: the register file's Liberty and the limits'
+  fixed 3.5 mW a macro, which is 28 of the 30.5 mW at idle.
+- ``osb_lp``'s ``core_clk`` insertion is 47 ps longer than release 1.2's,
+  so the partition balances to ``osb_lp``'s own views.
+- No downsizing for power after routing was run.
+- The port bench passes a stuck-off write gate in the four-state simulator;
+  sign-off's two-state run and the probe check fail it.
+- Release 1.3's limitations stand for the 1.2 GHz grade, and release 1.2's
+  for the block.
+
 Release 1.3
 -----------
 

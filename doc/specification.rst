@@ -1236,8 +1236,8 @@ grade's margins, 20 ps after the tree and 12 ps on the global route. No
 downsizing for power was run after routing. The gating alone left 3.4 mW
 under the goal, and power row 19 bounds what the layout could give.
 
-Measured figures of ``osb_lp`` (sign-off of run R61 unless a row says
-otherwise):
+Measured figures of ``osb_lp`` (sign-off of run R63, whose layout equals
+R61's byte for byte, unless a row says otherwise):
 
 .. list-table::
    :header-rows: 1

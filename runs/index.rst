@@ -449,16 +449,6 @@ record check holds later runs to it.
      - 0
      - 0
      - 8,811 um2, 54%
-
-R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
-routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
-the scripts of R10, a rebuild from synthesis gave the same DEF and netlist as R10, so the flow
-repeats at a fixed thread count. Whole sign-off runs were made on R05, R10, R16, R17, R32, R35
-and R42, and the release bars on R36 and R43. R37 to R41 were judged by sign-off's timing,
-electrical and IR checks alone, and R42 rebuilt R41's views exactly. R18 to R31 and R34 were judged by sign-off's timing checks alone. R12 to
-R15 started from R10's placement, since only the stages from the clock tree on had changed. R16
-and R17 ran ``make signoff`` on a clean checkout and gave R15's reports again, and R17's DEF and
-netlist equal R16's. R35 rebuilt R34's DEF exactly, and R32 R31's.
    * - R51
      - the work tree after 50967ef: the patched copy synthesized at 833 ps, and the
        floorplan stage on it and on release 1.2's netlist
@@ -541,6 +531,61 @@ netlist equal R16's. R35 rebuilt R34's DEF exactly, and R32 R31's.
      - 0
      - 0
      - 8,855 um2, 54%
+   * - R60
+     - ``osb_lp``, the patched copy at 48.2% (work tree after 15059da)
+     - floorplan: the netlist asks for the next die height
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 7,397 um2 synthesized
+   * - R61
+     - ``osb_lp`` at 48.6% with the macro gates on the branch (d76cde4)
+     - GDS and views; sign-off passes but for ``rebuilt`` and ``record``; own checks pass
+     - +36.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,902 um2, 54%
+   * - R62
+     - R58's build with the changed tree stage and path classes (work tree before d8a4941)
+     - tree stage of release 1.1 and the grade; every later stage equal, not rerun
+     - as R58
+     - 0
+     - as R58
+     - 0
+     - 0
+     - as R58
+   * - R63
+     - db03a46, clean checkout, ``make -j2 signoff SIGNOFF_FLAGS=--record``
+     - four layouts to GDS and views, four sign-off runs (SIGNOFF PASS), own checks
+     - +36.0 (``osb_lp``)
+     - 0
+     - +10.6 (``osb_lp``)
+     - 0
+     - 0
+     - 8,902 um2, 54% (``osb_lp``)
+   * - R64
+     - 7855a5d with R63's record, ``signoff run signoff/osb_lp.toml --release`` on R63's build
+     - release bars of ``osb_lp`` (SIGNOFF PASS, lock 3 of 3, record 18 of 18)
+     - +36.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 8,902 um2, 54%
+
+R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
+routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
+the scripts of R10, a rebuild from synthesis gave the same DEF and netlist as R10, so the flow
+repeats at a fixed thread count. Whole sign-off runs were made on R05, R10, R16, R17, R32, R35
+and R42, and the release bars on R36 and R43. R37 to R41 were judged by sign-off's timing,
+electrical and IR checks alone, and R42 rebuilt R41's views exactly. R18 to R31 and R34 were judged by sign-off's timing checks alone. R12 to
+R15 started from R10's placement, since only the stages from the clock tree on had changed. R16
+and R17 ran ``make signoff`` on a clean checkout and gave R15's reports again, and R17's DEF and
+netlist equal R16's. R35 rebuilt R34's DEF exactly, and R32 R31's.
 
 Records
 -------
@@ -572,4 +617,6 @@ Records
    r49_release
    r51_grade
    r58_release
+   r60_osb_lp
+   r63_release
    p01_ci_placement
