@@ -36,10 +36,12 @@ set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
 # SCAN PORTS
-# The tester applies scan_in and strobes scan_out at 40% of the shift period.
+# The tester applies scan_in and strobes scan_out at 40% of the shift period: scan_in changes 4.0 ns
+# after the edge, and scan_out must be valid 4.0 ns after the edge that launches it, 6.0 ns before the
+# next edge.
 set_input_delay {*}$core -max 4000 [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -max 6000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
