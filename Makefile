@@ -694,7 +694,7 @@ signoff: signoff_release signoff_levels
 signoff_release: gds handoff eco1_layout
 	status=0; \
 	signoff run signoff/osb.toml -D build=$(BUILD) --out $(BUILD)/so $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
+	$(MAKE) -k CHANNEL_ROWS_MISS=1 checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad scan_en_slew \
 		power_groups power_groups_bad || status=1; \
 	$(MAKE) eco1_signoff || status=1; \
@@ -725,14 +725,51 @@ $(BUILD)/picture/osb_%.png: $(BUILD)/stamps/picture
 	$(MAGICK) $@ -dither None -colors 64 PNG8:$@
 
 # FLOORPLAN AND SCAN CHECK
-check: $(BUILD)/place/place.odb
-	CHECK_FLOORPLAN=$(BUILD)/scan/scan.def CHECK_PLACED=$(BUILD)/place/place.def \
-		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+# scripts/check_floorplan.tcl holds the placed design to the floorplan and scan targets, each pair
+# channel to 14 um of rows between keep-outs of 2.16 um in x and 1.08 um in y. Release 1.1's
+# floorplan, which release 1.2 and the 1.2 GHz grade keep, has 13.986 um of rows in each channel,
+# so for those levels CHANNEL_ROWS_MISS=1 asks that the check fail on exactly the four channels'
+# rows, a listed miss, and pass every other item.
+CHECK_RUN = CHECK_FLOORPLAN=$(BUILD)/scan/scan.def $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
+	scripts/check_floorplan.tcl
+CHANNEL_ROWS_MISS ?=
 
-# The check must fail on a layout that breaks its rules.
-check_bad_floorplan:
+ifeq ($(CHANNEL_ROWS_MISS),1)
+check: $(BUILD)/place/place.odb
+	@mkdir -p $(REPORTS)
+	! CHECK_PLACED=$(BUILD)/place/place.def $(CHECK_RUN) > $(REPORTS)/floorplan_check.log 2>&1
+	@grep -E '^(ok|FAIL) ' $(REPORTS)/floorplan_check.log
+	test $$(grep -c '^FAIL ' $(REPORTS)/floorplan_check.log) -eq 4
+	test $$(grep -c '^FAIL the channel of banks [0-9] and [0-9] has 13.986 um of rows, under 14.0 um' \
+		$(REPORTS)/floorplan_check.log) -eq 4
+	@echo "FLOORPLAN CHECK: the listed miss of this level (13.986 um of rows in each pair channel) and no other"
+else
+check: $(BUILD)/place/place.odb
+	CHECK_PLACED=$(BUILD)/place/place.def $(CHECK_RUN)
+endif
+
+# The check must fail on a layout that breaks its rules, and on three cases made from the level's
+# placed design, each just past one bound: the channel of banks 0 and 1 a site short of rows, bank 1
+# 0.001 um closer to those rows than its keep-out in x, and the upper row of banks 0.001 um closer
+# to the row above bank 0 than the keep-out in y.
+BAD_FLOORPLAN = $(REPORTS)/bad_floorplan
+BAD_FLOORPLAN_rows_short = FAIL the channel of banks 0 and 1 has [0-9.]* um of rows, under 14.0 um
+BAD_FLOORPLAN_keepout_x  = FAIL [0-9]* rows of the channel of banks 0 and 1 enter a keep-out of 2.16 um
+BAD_FLOORPLAN_keepout_y  = FAIL [0-9]* rows enter the macros. keep-outs of 2.16 um in x and 1.08 um in y
+
+check_bad_floorplan: $(BUILD)/place/place.def
 	! CHECK_FLOORPLAN=tests/cases/bad_floorplan/osb.def CHECK_PLACED=tests/cases/bad_floorplan/osb.def \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	@mkdir -p $(BAD_FLOORPLAN)
+	for case in rows_short keepout_x keepout_y; do \
+		python3 scripts/bad_floorplan.py --def $< --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --case $$case \
+			--out $(BAD_FLOORPLAN)/$$case.def || exit 1; \
+		! CHECK_PLACED=$(BAD_FLOORPLAN)/$$case.def $(CHECK_RUN) > $(BAD_FLOORPLAN)/$$case.log 2>&1 || \
+			{ echo "$$case: the floorplan check passed"; exit 1; }; \
+		done
+	grep -m 1 '$(BAD_FLOORPLAN_rows_short)' $(BAD_FLOORPLAN)/rows_short.log
+	grep -m 1 '$(BAD_FLOORPLAN_keepout_x)' $(BAD_FLOORPLAN)/keepout_x.log
+	grep -m 1 '$(BAD_FLOORPLAN_keepout_y)' $(BAD_FLOORPLAN)/keepout_y.log
 
 # FOUR-STATE CHECK
 # From an all-X start, no control output may be unknown once both resets have been applied. The clock
@@ -860,7 +897,7 @@ eco1_signoff: eco1_layout
 # constraints (constraints/osb_1200.sdc, read ahead of each mode's file). It starts from release
 # 1.2's synthesized netlist, the patched copy synthesized by the block's script.
 GRADE      = $(BUILD)/osb_1200
-GRADE_MAKE = $(MAKE) BUILD=$(GRADE) RTL="$(ECO_RTL)" START_SYNTH=$(ECO)/synth \
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE) RTL="$(ECO_RTL)" START_SYNTH=$(ECO)/synth CHANNEL_ROWS_MISS=1 \
 	GRADE_SETTINGS=flow/osb_1200.tcl GRADE_SDC=constraints/osb_1200.sdc PINS_LEF=views/osb.lef.gz \
 	PLACED_DEF=$(GRADE)/place/place.def POWER_PERIOD_NS=0.833 POWER_LIMITS=signoff/osb_1200.limits.toml
 

@@ -103,14 +103,22 @@ set macro_w [expr {double([$master getWidth]) / $dbu}]
 set macro_h [expr {double([$master getHeight]) / $dbu}]
 set keepout_x 2.16
 set keepout_y 1.08
-set channel [expr {14.04 + 2 * $keepout_x}]
+set site 0.054
+# The macros stand on the site grid, and the rows between their keep-outs start and end on it, so
+# each rounding can take up to a site from the channel's rows: release 1.1's floorplan leaves
+# 13.986 um. A level that sets channel_slack_sites widens the channel by that many sites; two
+# keep at least 14.04 um of rows.
+set channel_nominal [expr {14.04 + 2 * $keepout_x}]
+set channel [expr {$channel_nominal + [setting channel_slack_sites 0] * $site}]
 set pair_w [expr {2 * $macro_w + $channel}]
 set pairs_per_row [expr {$banks / 4}]
 
 # West of the rows lie decode, the residency table and the ring node. The eastern pair sits flush
-# with the core's east edge, where no pins are. What is left between goes to the pairs' gaps.
+# with the core's east edge, where no pins are. What is left between goes to the pairs' gaps. The
+# west block keeps the width that it has without the slack, so that the fill controls' pins stay
+# west of every macro, and the slack comes out of the gaps.
 set free_x [expr {$core_x1 - $core_x0 - $pairs_per_row * $pair_w}]
-set west_w [expr {0.55 * $free_x}]
+set west_w [expr {0.55 * ($core_x1 - $core_x0 - $pairs_per_row * (2 * $macro_w + $channel_nominal))}]
 set gap_w [expr {$pairs_per_row > 1 ? ($free_x - $west_w) / ($pairs_per_row - 1) : 0}]
 
 # North of the rows lie the X and A0 registers, between them the crossbar, and south of them the
@@ -121,7 +129,6 @@ set crossbar_h [expr {0.35 * $free_y}]
 set lower_y [expr {floor(($core_y0 + $south_h) / 2.16) * 2.16}]
 set upper_y [expr {ceil(($lower_y + $macro_h + $crossbar_h) / 2.16) * 2.16}]
 
-set site 0.054
 for {set bank 0} {$bank < $banks} {incr bank} {
     if {![info exists by_bank($bank)]} {
         error "no macro for bank $bank"

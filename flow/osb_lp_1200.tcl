@@ -19,6 +19,10 @@ set grade(dont_use) {ICG*DC_ASAP7_75t_* ICG*_ASAP7_75t_R}
 set grade(utilization) 0.486
 set grade(pins_from) $::env(PINS_LEF)
 
+# Two sites more in each pair channel keep its rows at 14.04 um, over the Specification's 14 um, where
+# release 1.2's snapping to the site grid leaves 13.986 um.
+set grade(channel_slack_sites) 2
+
 # TIMING REPAIR
 # Setup is repaired to 20 ps after the tree and 12 ps on the global route, the grade's margins.
 set grade(repair_setup_margin) 20

@@ -29,8 +29,12 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef \
 set utilization_target 48.0
 set utilization_tolerance 1.0
 set aspect_target 1.5
-set channel_least 14.0
-set keepout_least 1.0
+# A pair channel holds at least 14 um of rows between the keep-outs beside its macros, and the
+# floorplan builds 14.04 um between keep-outs of 2.16 um in x and 1.08 um in y (Specification,
+# section "Floorplan"). Neither rows nor cells enter a keep-out.
+set channel_rows_least 14.0
+set keepout_x 2.16
+set keepout_y 1.08
 set chains 8
 set balance_most 1.10
 set top_layer M7
@@ -83,6 +87,46 @@ if {abs($width / $height - $aspect_target) > 0.005} {
     pass [format "die %.3f x %.3f um" $width $height]
 }
 
+# PAIR CHANNELS
+# The rows of a pair channel: at each row height along the macros, the row length between the two
+# macros, which must lie between the keep-outs; the channel's rows are the least of these lengths.
+proc check_channel {west_bank east_bank west east} {
+    set keep_x [expr {round($::keepout_x * $::dbu)}]
+    set low [expr {[$west xMax] + $keep_x}]
+    set high [expr {[$east xMin] - $keep_x}]
+    set lengths {}
+    set intruding 0
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [$west yMin] || [$box yMin] >= [$west yMax] ||
+            [$box xMax] <= [$west xMax] || [$box xMin] >= [$east xMin]} {
+            continue
+        }
+        set from [expr {max([$box xMin], [$west xMax])}]
+        set to [expr {min([$box xMax], [$east xMin])}]
+        if {$from < $low || $to > $high} {
+            incr intruding
+        }
+        dict incr lengths [$box yMin] [expr {$to - $from}]
+    }
+    set pair "banks $west_bank and $east_bank"
+    if {[dict size $lengths] == 0} {
+        fail "the channel of $pair has no rows"
+        return
+    }
+    if {$intruding} {
+        fail [format "%d rows of the channel of %s enter a keep-out of %.2f um" $intruding $pair $::keepout_x]
+    }
+    set least [um [tcl::mathfunc::min {*}[dict values $lengths]]]
+    if {$least < $::channel_rows_least} {
+        fail [format "the channel of %s has %.3f um of rows, under %.1f um, macros %.3f um apart" $pair $least \
+            $::channel_rows_least [um [expr {[$east xMin] - [$west xMax]}]]]
+    } else {
+        pass [format "the channel of %s has %.3f um of rows in %d row heights, macros %.3f um apart" \
+            $pair $least [dict size $lengths] [um [expr {[$east xMin] - [$west xMax]}]]]
+    }
+}
+
 # MACROS
 # Two rows of pairs: the western bank of a pair mirrored (MY), the eastern one R0, facing each
 # other across a channel of placement rows.
@@ -122,12 +166,7 @@ if {$banks == 0 || $banks % 4 != 0} {
             if {[$west xMax] >= [$box xMin]} {
                 fail "bank $bank is not east of bank [expr {$bank - 1}]"
             } elseif {$bank % 2 == 1} {
-                set channel [um [expr {[$box xMin] - [$west xMax]}]]
-                if {$channel < $channel_least} {
-                    fail [format "channel of banks %d and %d is %.2f um" [expr {$bank - 1}] $bank $channel]
-                } else {
-                    pass [format "channel of banks %d and %d %.2f um" [expr {$bank - 1}] $bank $channel]
-                }
+                check_channel [expr {$bank - 1}] $bank $west $box
             }
         }
     }
@@ -138,9 +177,18 @@ if {$banks == 0 || $banks % 4 != 0} {
     }
 }
 
-# Keep-outs: no cell within the least keep-out of a macro.
+# KEEP-OUTS
+# No placement row and no cell overlaps a macro grown by its keep-out, 2.16 um in x and 1.08 um
+# in y. The first cell found is named with its distance from the macro.
+set grow_x [expr {round($keepout_x * $dbu)}]
+set grow_y [expr {round($keepout_y * $dbu)}]
+proc inside_keepout {box macro} {
+    set keepout [$macro getBBox]
+    expr {[$box xMax] > [$keepout xMin] - $::grow_x && [$box xMin] < [$keepout xMax] + $::grow_x &&
+          [$box yMax] > [$keepout yMin] - $::grow_y && [$box yMin] < [$keepout yMax] + $::grow_y}
+}
 set crowded 0
-set margin [expr {round($keepout_least * $dbu)}]
+set first ""
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} {
@@ -148,17 +196,36 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     dict for {bank macro} $macros {
-        set keepout [$macro getBBox]
-        if {[$box xMax] > [$keepout xMin] - $margin && [$box xMin] < [$keepout xMax] + $margin &&
-            [$box yMax] > [$keepout yMin] - $margin && [$box yMin] < [$keepout yMax] + $margin} {
+        if {[inside_keepout $box $macro]} {
             incr crowded
+            if {$first eq ""} {
+                set keepout [$macro getBBox]
+                set dx [um [expr {max([$keepout xMin] - [$box xMax], [$box xMin] - [$keepout xMax])}]]
+                set dy [um [expr {max([$keepout yMin] - [$box yMax], [$box yMin] - [$keepout yMax])}]]
+                set first [format "%s near bank %s, %.3f um away in x and %.3f um in y (negative where they overlap)" \
+                    [$inst getName] $bank $dx $dy]
+            }
         }
     }
 }
 if {$crowded} {
-    fail "$crowded cells inside the macros' keep-outs"
+    fail [format "%d cells inside the macros' keep-outs of %.2f um in x and %.2f um in y, first %s" \
+        $crowded $keepout_x $keepout_y $first]
 } else {
-    pass "macro keep-outs clear"
+    pass [format "no cell inside the macros' keep-outs of %.2f um in x and %.2f um in y" $keepout_x $keepout_y]
+}
+set crossing 0
+foreach row [$block getRows] {
+    dict for {bank macro} $macros {
+        if {[inside_keepout [$row getBBox] $macro]} {
+            incr crossing
+        }
+    }
+}
+if {$crossing} {
+    fail [format "%d rows enter the macros' keep-outs of %.2f um in x and %.2f um in y" $crossing $keepout_x $keepout_y]
+} else {
+    pass "no row enters the macros' keep-outs"
 }
 
 # PINS

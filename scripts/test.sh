@@ -33,8 +33,10 @@ patched_job=$!
 # osb_lp's synthesized netlist, so it places after osb_lp, whose make has then built that netlist
 # and the patched copy (two makes on one stamp at once could race).
 flow_status=0
-make place check BUILD=$BUILD THREADS=$THREADS || flow_status=$?
-make check_bad_floorplan THREADS=$THREADS || flow_status=$?
+# Release 1.1's floorplan, which the grade keeps, has 13.986 um of rows in each pair channel: the
+# floorplan check must fail on exactly that, a listed miss, and pass the rest.
+make place check BUILD=$BUILD THREADS=$THREADS CHANNEL_ROWS_MISS=1 || flow_status=$?
+make check_bad_floorplan BUILD=$BUILD THREADS=$THREADS || flow_status=$?
 make eco_synth BUILD=$BUILD THREADS=$THREADS || flow_status=$?
 make osb_lp_place BUILD=$BUILD THREADS=$((THREADS / 2)) > build/test-lp-place.log 2>&1 &
 lp_job=$!
