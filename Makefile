@@ -510,13 +510,17 @@ SCAN_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach kind,SIMPLE_$(vt)_SS_nldm_211120
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 SCAN_LENGTHS = $(shell awk '/^chain/ {printf "+length%d=%d ", $$2, $$4}' $(BUILD)/stitch/chains.rpt 2>/dev/null)
 
-$(SCAN_SIM)/cells.v: $(BUILD)/final/osb.def
+define cell_models
 	@mkdir -p $(@D)
 	for lib in $(SCAN_LIBS); do case $$lib in *.gz) gzip -dc $$lib ;; *) cat $$lib ;; esac > $(@D)/$$(basename $$lib .gz); done
 	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(@D)/$(notdir $(lib:.gz=));) \
 		write_verilog -noattr $@"
 	for cell in TAPCELL_ASAP7_75t_L $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)); do \
 		printf 'module %s();\nendmodule\n' $$cell; done >> $@
+endef
+
+$(SCAN_SIM)/cells.v: $(BUILD)/final/osb.def
+	$(cell_models)
 
 SCAN_SOURCES   = tests/scan/scan_tb.sv tests/scan/icg_model.v macros/fakeregfile_128x64.v $(SCAN_SIM)/cells.v
 SCAN_RUN_FLAGS = $(SCAN_LENGTHS)
@@ -795,6 +799,47 @@ xcheck_bad:
 		> $(XCHECK)/xcheck_bad.log 2>&1
 	grep -m 1 -E 'xcheck: (core cycle|ring_out_valid|ring packet)' $(XCHECK)/xcheck_bad.log
 
+# RESET WINDOW CHECK
+# The level's synthesized netlist runs tests/reset_window/reset_window_tb.sv in four states, with the
+# cell models of the scan shift simulation. A reset's asynchronous assertion is made unknown at the
+# flops of its synchronizer around a core_clk edge, swept across a ring read under a core reset and
+# a ring write under a ring reset; responses and registers must come out known and whole. The bad
+# case is release 1.2's synthesized netlist, whose registers take the assertion, and it must fail in
+# both sweeps.
+.PHONY: reset_window reset_window_bad
+
+RESET_WINDOW         = $(BUILD)/reset_window
+RESET_WINDOW_PS     ?= 909
+RESET_WINDOW_BAD    ?=
+RESET_WINDOW_SOURCES = tests/reset_window/reset_window_tb.sv tests/scan/icg_model.v macros/fakeregfile_128x64.v \
+	$(RESET_WINDOW)/cells.v
+
+$(RESET_WINDOW)/cells.v:
+	$(cell_models)
+
+# The include file of the synchronizer flops' names, from a netlist into a folder.
+define reset_window_names
+	@mkdir -p $(2)
+	python3 scripts/reset_window_names.py --netlist $(1) --out $(2)/reset_window_names.svh > $(2)/names.log
+endef
+
+# One run in a folder, on a netlist, into a log: a single command, which the bad case negates.
+reset_window_sim = (cd $(1) && $(SIM_RUN) reset_window_tb -I $(abspath $(1)) $(abspath $(RESET_WINDOW_SOURCES) $(2)) \
+	+core_ps=$(RESET_WINDOW_PS) > $(abspath $(1))/$(3) 2>&1)
+
+reset_window: $(RESET_WINDOW)/cells.v $(BUILD)/synth/osb.v
+	$(call reset_window_names,$(BUILD)/synth/osb.v,$(RESET_WINDOW))
+	$(call reset_window_sim,$(RESET_WINDOW),$(BUILD)/synth/osb.v,reset_window.log) || \
+		{ grep -m 20 'RESET WINDOW FAIL' $(RESET_WINDOW)/reset_window.log; tail -n 5 $(RESET_WINDOW)/reset_window.log; exit 1; }
+	@tail -n 1 $(RESET_WINDOW)/reset_window.log
+
+reset_window_bad: $(RESET_WINDOW)/cells.v
+	@test -s "$(RESET_WINDOW_BAD)" || { echo "reset_window_bad: no netlist in RESET_WINDOW_BAD"; exit 1; }
+	$(call reset_window_names,$(RESET_WINDOW_BAD),$(RESET_WINDOW)/bad)
+	! $(call reset_window_sim,$(RESET_WINDOW)/bad,$(RESET_WINDOW_BAD),reset_window_bad.log)
+	grep -m 1 'RESET WINDOW FAIL core reset' $(RESET_WINDOW)/bad/reset_window_bad.log
+	grep -m 1 'RESET WINDOW FAIL ring reset' $(RESET_WINDOW)/bad/reset_window_bad.log
+
 # ECO 1: HEAD-STALL REPORT
 # Release 1.2 is release 1.1's routed layout with a functional ECO. The RTL and the bench stay
 # frozen; eco/ holds the change as patches, which make applies to a copy of the RTL, the bench and
@@ -939,12 +984,12 @@ osb_1200_signoff: osb_1200_layout
 LP         = $(BUILD)/osb_lp
 LP_SRC     = $(LP)/src
 LP_RTL     = $(addprefix $(LP_SRC)/,$(sort $(RTL) rtl/osb_macro_clock_gate.v))
-LP_PATCHES = lp/rtl.patch lp/tb.patch
+LP_PATCHES = lp/rtl.patch lp/tb.patch reset/rtl.patch reset/tb.patch
 LP_MAKE    = $(MAKE) BUILD=$(LP) RTL="$(LP_RTL)" GRADE_SETTINGS=flow/osb_lp.tcl PINS_LEF=views/osb.lef.gz \
 	PLACED_DEF=$(LP)/place/place.def POWER_LIMITS=signoff/osb_lp.limits.toml
 
 .PHONY: osb_lp_src osb_lp_place osb_lp_equiv_placed osb_lp_layout osb_lp_signoff osb_lp_picture osb_lp_clock_pins \
-	osb_lp_probes_bad
+	osb_lp_probes_bad osb_lp_reset_window
 
 osb_lp_src: $(LP_SRC)/design.json
 
@@ -972,6 +1017,10 @@ osb_lp_layout: osb_lp_synth
 osb_lp_picture: osb_lp_layout
 	$(LP_MAKE) picture
 
+# The reset window check on the synthesized netlist, and its bad case on release 1.2's netlist.
+osb_lp_reset_window: osb_lp_synth eco_synth
+	$(LP_MAKE) reset_window reset_window_bad RESET_WINDOW_BAD=$(ECO)/synth/osb.v
+
 # The clock-pin sessions on the level's layout, four at a time, as for release 1.1.
 osb_lp_clock_pins: osb_lp_layout
 	$(LP_MAKE) -j4 clock_pins
@@ -983,6 +1032,7 @@ osb_lp_signoff: osb_lp_layout
 	$(LP_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
 		scan_en_slew power_groups power_groups_bad || status=1; \
+	$(MAKE) osb_lp_reset_window || status=1; \
 	exit $$status
 
 # POWER RECOVERY AT 1.2 GHZ: osb_lp_1200
@@ -996,7 +1046,7 @@ LP1200_MAKE = $(MAKE) BUILD=$(LP1200) RTL="$(LP_RTL)" START_SYNTH=$(LP)/synth \
 	PLACED_DEF=$(LP1200)/place/place.def POWER_PERIOD_NS=0.833 POWER_LIMITS=signoff/osb_lp_1200.limits.toml
 
 .PHONY: osb_lp_synth osb_lp_1200_place osb_lp_1200_equiv_placed osb_lp_1200_layout osb_lp_1200_signoff \
-	osb_lp_1200_picture osb_lp_1200_clock_pins
+	osb_lp_1200_picture osb_lp_1200_clock_pins osb_lp_1200_reset_window
 
 osb_lp_synth: osb_lp_src
 	$(LP_MAKE) synth
@@ -1010,6 +1060,11 @@ osb_lp_1200_equiv_placed: osb_lp_1200_place
 
 osb_lp_1200_layout: osb_lp_synth
 	$(LP1200_MAKE) gds handoff
+
+# The reset window check on the synthesized netlist at the level's period, and its bad case on
+# release 1.2's netlist.
+osb_lp_1200_reset_window: osb_lp_synth eco_synth
+	$(LP1200_MAKE) reset_window reset_window_bad RESET_WINDOW_PS=833 RESET_WINDOW_BAD=$(ECO)/synth/osb.v
 
 osb_lp_1200_picture: osb_lp_1200_layout
 	$(LP1200_MAKE) picture
@@ -1025,6 +1080,7 @@ osb_lp_1200_signoff: osb_lp_1200_layout
 	$(LP1200_MAKE) -k checks check_bad_clock_report check_bad_clock_slew check_bad_cells macro_inputs_bad scan_sim_bad equiv_bad \
 		check_bad_floorplan check xcheck_bad view_check_bad path_classes_bad ir_layers ir_layers_bad \
 		scan_en_slew power_groups power_groups_bad || status=1; \
+	$(MAKE) osb_lp_1200_reset_window || status=1; \
 	exit $$status
 
 # MACRO CLOCK PROBE

@@ -1,7 +1,8 @@
 #!/bin/sh
 # The project's test: function checks, the flow through detailed placement with its floorplan and
 # scan check, equivalence of the placed netlist with the RTL, and the early sign-off run on it, for
-# release 1.1, the 1.2 GHz grade, osb_lp and osb_lp_1200.
+# release 1.1, the 1.2 GHz grade, osb_lp and osb_lp_1200, and the reset window check of osb_lp's
+# synthesized netlist.
 set -eu
 THREADS=${THREADS:-8}
 BUILD=${TEST_BUILD:-build/test}
@@ -45,6 +46,11 @@ wait $lp_job || flow_status=$?
 cat build/test-lp-place.log
 make osb_lp_1200_place BUILD=$BUILD THREADS=$THREADS || flow_status=$?
 [ $flow_status -eq 0 ] || { echo "TEST FAIL: flow through placement"; exit 1; }
+
+# RESET WINDOW
+# The four-state run of osb_lp's synthesized netlist at both levels' periods, and its bad case on
+# release 1.2's netlist.
+make osb_lp_reset_window osb_lp_1200_reset_window BUILD=$BUILD || { echo "TEST FAIL: reset window"; exit 1; }
 
 # EQUIVALENCE OF THE PLACED NETLIST AND EARLY SIGN-OFF
 # The four levels side by side, each check in a log of its own.
