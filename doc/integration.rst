@@ -465,8 +465,10 @@ clock must run for at least the two edges after its reset pin rises
 (*Specification*, section "Clocks, resets and modes"). ``rst_n`` may rise at
 any phase of ``core_clk``, and ``ring_rst_n`` at any phase of either clock.
 ``ring_rst_n`` also resets the core side of the ring crossing, released on
-``core_clk``. In the first cycle after a reset ends, the ports of that domain
-take transfers as usual.
+``core_clk``. ``core_clk`` must run at its functional period whenever
+``ring_rst_n`` rises, because the core side of the ring crossing leaves reset
+on ``core_clk``. In the first cycle after a reset ends, the ports of that
+domain take transfers as usual.
 
 The two resets are independent. A core reset alone empties the residency table
 and drops all work in flight, while the ring keeps answering with CORE_RESET.

@@ -93,6 +93,10 @@ Ports
      - 8
      - Chain outputs
 
+``dop_valid``, ``fill_valid`` and their data may change or fall while the
+matching ready is low. The block takes them only at an edge at which valid
+and ready are both high.
+
 Data layout
 -----------
 
@@ -129,22 +133,23 @@ Decoded operation
      - ``reuse`` (WRITEBACK)
      - Keep the tile's hold after the writeback
    * - 58
-     - ``c_valid``
+     - ``c_valid`` (STAGE)
      - Source C is present
    * - 57
-     - ``d_format``
+     - ``d_format`` (STAGE)
      - Result format of the tile: 0 FP32, 1 BF16
    * - 56:45
-     - ``d_tag``
+     - ``d_tag`` (STAGE)
      - Destination tag D
    * - 44:30
-     - source C
-     - ``tag`` 44:33, ``reuse`` 32, ``transpose`` 31, ``fill`` 30
+     - source C (STAGE)
+     - ``tag`` 44:33, ``reuse`` 32, ``transpose`` 31, ``fill`` 30. Source C's
+       fields are ignored while ``c_valid`` is 0
    * - 29:15
-     - source B
+     - source B (STAGE)
      - ``tag`` 29:18, ``reuse`` 17, ``transpose`` 16, ``fill`` 15
    * - 14:0
-     - source A
+     - source A (STAGE)
      - ``tag`` 14:3, ``reuse`` 2, ``transpose`` 1, ``fill`` 0
    * - 11:0
      - ``tag`` (WRITEBACK, RELEASE)
@@ -201,7 +206,9 @@ The conflict-free latency is 5 cycles. It counts from the edge at which
 ``dop_valid`` and ``dop_ready`` are both high to the edge at which the array
 samples the first beat of source A. The specification's bound is 6 cycles.
 Without writebacks, and with every source already resident, consecutive
-STAGEs stream with no gap, 512 bits every cycle.
+STAGEs stream with no gap, 512 bits every cycle, and while every D finds an
+entry at once (a tile keeps its entry until its beat 7, so results that come
+back more slowly than operands go out make a STAGE wait at L for its D).
 
 Accumulator port
 ----------------
@@ -238,8 +245,9 @@ finds no tile completes with no beats (see `Missing sources`_).
 Fill port
 ---------
 
-A fill is one fragment for one tag, sent as consecutive beats of which the
-last has ``fill_last`` set. The tag is taken from the first beat. Each beat
+A fill is one fragment for one tag, sent as beats in order, with or without
+idle cycles between them, of which the last has ``fill_last`` set. The tag
+is taken from the first beat. Each beat
 carries one row (``fill_row``) of 512 bits and its 64 byte enables, bit ``k``
 of ``fill_byte_en`` covering ``fill_data[8k+7:8k]``. A row may be sent more
 than once. The first beat of a fill to each row writes all 64 bytes of that
@@ -285,19 +293,24 @@ node per ring cycle.
      - Register address (see `Registers`_)
    * - 31:0
      - ``data``
-     - Write data in a write request, read data in a response, zero otherwise
+     - Write data in a write request, zero in a read request. In a response,
+       the register's value in an OK response to a read, and zero in every
+       other response
 
 A request (kind 0 or 1) whose ``node`` equals ``ring_id`` is taken off the
 ring. When the node is idle it starts the access, and the slot that carried
 the request leaves empty. The response goes out in the first empty slot
 after the access is done, with this node's ``ring_id`` and the request's
-address. A request that arrives while an earlier one is still in progress or
+address. With empty slots the response leaves five ring cycles after its
+request, and the node takes a new request from the next slot on. A request
+that arrives while an earlier one is still in progress or
 its response is still waiting is answered at once, in its own slot, with
 status BUSY and no access. Packets of kind 2 and 3 and requests for other
 nodes are forwarded.
 
 The access itself is made in the core clock domain. A read returns the
-register's value and a write writes it, with status OK. A request to an
+register's value and a write writes it, with status OK. A write to a
+read-only register is answered OK and changes nothing. A request to an
 address that has no register returns BAD_ADDRESS and writes nothing. While
 the core is in reset the access is not made and the status is CORE_RESET.
 
@@ -405,7 +418,10 @@ while L and the decode skid are empty, E0 is the edge at which
 ``dop_valid`` and ``dop_ready`` are both high; otherwise it is the edge at
 which the operation ahead leaves L. While H waits, a ``HEAD_STALL`` that was
 clear at E0 reads 0 after edge E0 + limit + 1 and reads 1 from edge E0 +
-limit + 2 on. A read
+limit + 2 on. A STAGE leaves L three edges before the array samples its first
+operand beat. A head that leaves L at E0 + limit + 1 or later sets
+``HEAD_STALL`` at E0 + limit + 2, and one that leaves earlier does not set
+it. A read
 over the ring returns the value that the register holds in the core cycle
 of the access.
 
@@ -473,7 +489,8 @@ find no entry for its fills or its D and wait until a core reset.
   counts when that operation is sent. It no longer counts for the operations
   sent after it. For the first beat of a fill it counts until every STAGE
   and every WRITEBACK sent before the operation that ends it has sent its
-  first beat.
+  first beat. A WRITEBACK that sends no beat has sent its first beat once an
+  operation sent after it has sent its first beat.
 - Within these rules the operation at the head of the pipeline always gets
   its fills and its D (see *Specification*, section "Contracts").
 - A source with ``fill`` clear names a held copy.
@@ -496,6 +513,8 @@ Array contract
 - A core reset must also reset the array and the register file's port logic,
   or hold ``rst_n`` low until both have drained. Results or fill beats of
   work from before a reset are indistinguishable from new ones.
+- The array may return a tile's results from the cycle after the STAGE's
+  first operand beat.
 
 Missing sources
 ---------------
@@ -589,6 +608,9 @@ and ring input is ignored.
 Scan
 ----
 
+- ``core_clk`` must run at its functional period whenever ``ring_rst_n``
+  rises, because the core side of the ring crossing leaves reset on
+  ``core_clk``.
 ``scan_en`` selects shift on eight chains, ``scan_in[k]`` to ``scan_out[k]``.
 While ``scan_en`` is high the internal resets are held off. Chains are
 inserted by the flow; in the RTL ``scan_out`` is driven low.

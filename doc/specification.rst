@@ -186,13 +186,13 @@ The core clock period is 909 ps, and each stage below is one cycle.
    * - L
      - E1
      - All source tags and D are compared against the 32 entries, entry
-       states are checked, and the hit vectors are registered. An operation
-       whose sources have all matched leaves L at this edge and gets its D
-       entry
+       states are checked, and the hit vectors are registered
    * - I
      - E2
      - Beat sequencing, read-port grant and the per-bank read addresses,
-       which the macros sample at this edge
+       which the macros sample at this edge. An operation whose sources have
+       all matched leaves L at this edge and gets its D entry, and the next
+       operation enters L
    * - Q
      - E3
      - SRAM read data registered beside each bank
