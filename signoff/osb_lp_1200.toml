@@ -127,12 +127,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # PROBE BENCH
 # The port bench again, with checkers bound into the design that the bench itself may not reach: each
-# reset synchronizer is held to its release timing, each macro's reads are counted against the beats
+# reset synchronizer is held to its release timing and its clocked copy to its edges (the copy's own
+# probe file, from reset/tb.patch), each macro's reads are counted against the beats
 # and writeback rows that the model saw, and each macro's clocks must pulse on exactly the cycles with
 # the port's enable high. The mutant netlist is flat, so only the macro probes bind there.
 [[extra_bench]]
 top = "osb_tb"
-files = ["$build/osb_lp/src/tb/osb_ref_pkg.sv", "$build/osb_lp/src/tb/osb_tb.sv", "$build/osb_lp/src/tb/osb_probes.sv"]
+files = ["$build/osb_lp/src/tb/osb_ref_pkg.sv", "$build/osb_lp/src/tb/osb_tb.sv", "$build/osb_lp/src/tb/osb_probes.sv",
+         "$build/osb_lp/src/tb/osb_reset_probes.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +macro_reads=1 +macro_clocks=1",
             "+test=random +seed=1 +macro_reads=1 +macro_clocks=1",
