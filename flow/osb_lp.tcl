@@ -8,10 +8,11 @@
 set grade(dont_use) {ICG*DC_ASAP7_75t_*}
 
 # FLOORPLAN
-# Synthesis gives the patched netlist 56 um2 more than release 1.2's, mostly on the read enables
-# that now feed the gates, and the frozen core holds it at 48.5%. The pins come from release 1.2's
-# abstract.
-set grade(utilization) 0.486
+# Synthesis gives the patched netlist 87 um2 more than release 1.2's (7,428 against 7,342 um2):
+# the read enables that now feed the gates, and the reset copies, with whose two first stages the
+# logic is mapped differently (750 cells and 77 um2 more than with the copies' flops alone). The
+# frozen core holds it at 48.7%. The pins come from release 1.2's abstract.
+set grade(utilization) 0.488
 set grade(pins_from) $::env(PINS_LEF)
 
 # Two sites more in each pair channel keep its rows at 14.04 um, over the Specification's 14 um, where

@@ -13,10 +13,10 @@ source constraints/osb_1200.sdc
 set grade(dont_use) {ICG*DC_ASAP7_75t_* ICG*_ASAP7_75t_R}
 
 # FLOORPLAN
-# The level starts from osb_lp's synthesized netlist, which the frozen core holds at 48.50% with
+# The level starts from osb_lp's synthesized netlist, which the frozen core holds at 48.7% with
 # osb_lp's setting; at the grade's 48.2% the outline would outgrow the frozen die. The pins come
 # from release 1.2's abstract.
-set grade(utilization) 0.486
+set grade(utilization) 0.488
 set grade(pins_from) $::env(PINS_LEF)
 
 # Two sites more in each pair channel keep its rows at 14.04 um, over the Specification's 14 um, where

@@ -4,9 +4,9 @@
 // The synthesized netlist runs in four states. A reset's asynchronous assertion that lands inside a
 // core_clk edge's window is modelled by making the synchronizer's asynchronous flops unknown from
 // 10 ps before that edge to 10 ps after it, so every register that takes the synchronized reset
-// into its next state takes X there. The clocked copy, where the netlist has one, samples stage 1
-// at that edge as a synchronizer stage does, and is settled to 0 or 1 for the next cycle; the
-// settling itself is not modelled.
+// into its next state takes X there. The clocked copy, where the netlist has one, samples its first
+// stage at that edge as a synchronizer stage does, and is settled to 0 or 1 for the next cycle;
+// the settling itself is not modelled.
 //
 // Core reset: STALL_LIMIT (12 after reset) is read over the ring, and the core reset lands on each
 // of the core edges 1 to LAST after the ring edge that takes the request, with the copy settling
