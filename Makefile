@@ -979,8 +979,9 @@ osb_1200_signoff: osb_1200_layout
 # port's enable, laid out afresh at 909 ps in release 1.2's slot by the block's own stages, in a
 # build folder of its own with its settings (flow/osb_lp.tcl). lp/ holds the change as patches,
 # which make applies after ECO 1's to a copy of the RTL, the bench and the design description
-# under $(LP_SRC); the block's synthesis script synthesizes that copy, whose file list adds the
-# macro clock gate's file to the block's.
+# under $(LP_SRC), followed by reset/'s, which give the registers that keep their contents through
+# a reset a clocked copy of it; the block's synthesis script synthesizes that copy, whose file list
+# adds the macro clock gate's file to the block's.
 LP         = $(BUILD)/osb_lp
 LP_SRC     = $(LP)/src
 LP_RTL     = $(addprefix $(LP_SRC)/,$(sort $(RTL) rtl/osb_macro_clock_gate.v))
