@@ -433,7 +433,7 @@ Ports                                     Edge   Dir      Outside, func         
 ``wb_`` outputs, ``wb_ready``             South  out, in  450 ps                 450 ps          434 ps
 ``dop_`` inputs, ``dop_ready``            West   in, out  450 ps                 450 ps          434 ps
 ``ring_in_``, ``ring_id``, ``ring_out_``  West   in, out  1.6 ns (``ring_clk``)  1.6 ns          2,280 ps
-``scan_in``, ``scan_out``                 West   in, out  450 ps                 4.0 ns          434 ps
+``scan_in``, ``scan_out``                 West   in, out  450 ps                 4.0 / 6.0 ns    434 ps
 ========================================  =====  =======  =====================  ==============  ============
 
 ``rst_n`` and ``ring_rst_n`` must reach the reset synchronizers within 909 ps
@@ -579,7 +579,9 @@ eight chains of release 1.2 in 1,848 cycles at 100 MHz and passed.
 
 The tester drives ``core_clk`` and ``ring_clk`` in phase at 10 ns (100 MHz),
 applies ``scan_in`` and strobes ``scan_out`` at 40% of the period, as the
-shift constraints state. The partition must deliver both clocks from the test
+shift constraints state: ``scan_in`` has an input delay of 4.0 ns, and
+``scan_out`` an output delay of 6.0 ns, so it is valid 4.0 ns after the edge
+that launches it. The partition must deliver both clocks from the test
 clock in phase. The constraints have no capture mode. The shift constraints
 time every path with both clocks in phase, the functional paths between the
 two domains included, so a capture edge at 10 ns is covered except on paths

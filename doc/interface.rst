@@ -312,7 +312,10 @@ The access itself is made in the core clock domain. A read returns the
 register's value and a write writes it, with status OK. A write to a
 read-only register is answered OK and changes nothing. A request to an
 address that has no register returns BAD_ADDRESS and writes nothing. While
-the core is in reset the access is not made and the status is CORE_RESET.
+the core is in reset the access is not made and the status is CORE_RESET. In
+``osb_lp`` and ``osb_lp_1200`` the ring node sees a core reset from its
+second ``core_clk`` edge: an access at the first edge is made and answered
+OK, on the registers as they were before the reset.
 
 Registers
 ---------
@@ -510,11 +513,11 @@ Array contract
 - The array takes a beat at every edge at which ``op_valid`` is high.
 - It returns eight beats for every STAGE, with ``acc_dest`` equal to the
   STAGE's ``op_dest``, beats 0 to 7 of a tile in order.
+- The array may return a tile's results from the cycle after the STAGE's
+  first operand beat.
 - A core reset must also reset the array and the register file's port logic,
   or hold ``rst_n`` low until both have drained. Results or fill beats of
   work from before a reset are indistinguishable from new ones.
-- The array may return a tile's results from the cycle after the STAGE's
-  first operand beat.
 
 Missing sources
 ---------------
@@ -596,7 +599,8 @@ and ring input is ignored.
   ``CONTROL``, the counters and the head-stall count, and sets
   ``STALL_LIMIT`` to 12. The ring keeps running: a request during a
   core reset is answered with CORE_RESET, and a request in progress when the
-  core reset begins completes with CORE_RESET.
+  core reset begins completes with CORE_RESET, unless its access falls on
+  the reset's first edge (see `Register ring`_).
 - A ring reset alone drops the request in progress and any response waiting,
   and leaves the core running, with the head-stall count, ``HEAD_STALL`` and
   ``STALL_LIMIT`` unchanged. A write that the core side has already made
@@ -604,13 +608,13 @@ and ring input is ignored.
   register back after a ring reset to learn whether its last write landed.
 - In the first cycle after a reset ends, every port of that domain takes
   transfers as usual.
+- ``core_clk`` must run at its functional period whenever ``ring_rst_n``
+  rises, because the core side of the ring crossing leaves reset on
+  ``core_clk``.
 
 Scan
 ----
 
-- ``core_clk`` must run at its functional period whenever ``ring_rst_n``
-  rises, because the core side of the ring crossing leaves reset on
-  ``core_clk``.
 ``scan_en`` selects shift on eight chains, ``scan_in[k]`` to ``scan_out[k]``.
 While ``scan_en`` is high the internal resets are held off. Chains are
 inserted by the flow; in the RTL ``scan_out`` is driven low.

@@ -586,6 +586,22 @@ off, to avoid clearing a chain during shift. Valid bits and state registers
 are reset. Data registers are not, and their contents are not used until a
 valid bit is set.
 
+In ``osb_lp`` and ``osb_lp_1200`` each synchronizer also gives a clocked
+copy of its reset: a first stage of its own, set by the port like stage 1,
+and a flop that takes it at each edge, so that each first stage feeds one
+flop. The copy asserts at the first edge after the port falls, is released
+at the same edge as the synchronized reset, and never changes between edges. Registers that keep
+their contents through a reset take the copy, so that none takes the
+reset's asynchronous assertion into its next state: ``osb_regs`` and the ring
+node's response registers and ``reg_valid`` take the core reset's copy, and
+the core side of the ring crossing takes the ring reset's copy. ``osb_regs``
+is therefore cleared one edge after the rest of the core, at the edge from
+which the ring answers CORE_RESET, and a ring read never sees it cleared in
+part. Release 1.1, release 1.2 and ``osb_1200`` have no copy: there these
+registers take the synchronized reset itself, and a reset that asserts
+inside the window of the edge at which an access is made can leave a ring
+response, or a register that the access writes, changed in part.
+
 ``dop_ready``, ``fill_ready``, ``op_valid`` and ``wb_valid`` are gated by
 the synchronized core reset, and ``ring_out_valid`` by the synchronized
 ring reset. No handshake completes at an edge at which the logic behind the
@@ -596,7 +612,9 @@ accumulator and writeback beats in flight, and clears ``STATUS``,
 ``CONTROL``, the counters and the head-stall count, with ``STALL_LIMIT``
 back at 12. The macros keep their contents, which are
 unreachable once the table is empty. The ring keeps running and answers
-each request with CORE_RESET until the core leaves reset.
+each request with CORE_RESET until the core leaves reset; in ``osb_lp`` and
+``osb_lp_1200`` an access at the reset's first edge is still made, on the
+registers as they were before the reset.
 
 A ring reset alone drops the ring node's request in progress and any
 response waiting, and leaves the core running with its registers unchanged.
@@ -606,8 +624,10 @@ acknowledge, each through ``osb_sync``. Address and write data are held
 steady from before the request rises until the acknowledge is seen, and
 read data likewise on the way back. The buses need no synchronizer. The
 core side of the crossing runs on ``core_clk`` but is reset only by the
-ring reset, synchronized to ``core_clk``. During a core reset it still
-completes each handshake and answers CORE_RESET without an access. The
+ring reset, synchronized to ``core_clk`` (by its clocked copy in ``osb_lp``
+and ``osb_lp_1200``). During a core reset it still completes each handshake
+and answers CORE_RESET without an access, from the reset's second edge in
+``osb_lp`` and ``osb_lp_1200``. The
 ring side does not see an acknowledge cut short or its read data cleared
 under it. A request that arrives while one is in progress is answered BUSY
 at once. The crossing keeps a timing bound instead of a clock group. Its
@@ -730,8 +750,14 @@ A pair channel holds the Q and W registers of its two banks (288 flops,
 105 um\ :sup:`2` as scan flops) and the hold buffers of the 288 macro
 inputs it serves (up to five ``HB1xp67`` each, 84 um\ :sup:`2`). At 48%
 along the 33.6 um macro side this needs 11.7 um. We give each channel at
-least 14 um of rows, plus a keep-out beside each macro, to leave room for
-the wires that turn into the macro pins.
+least 14 um of rows, plus a keep-out beside each macro of 2.16 um in x and
+1.08 um in y, to leave room for the wires that turn into the macro pins.
+The macros and the rows between the keep-outs stand on the 0.054 um site
+grid. Release 1.1's floorplan, which release 1.2 and ``osb_1200`` keep,
+loses a site to that rounding and has 13.986 um of rows in each channel
+(macros 18.316 um apart), 0.014 um under the 14 um. ``osb_lp`` and
+``osb_lp_1200`` widen each channel by two sites, taken from the gap between
+the pairs, and have 14.094 um of rows (macros 18.424 um apart).
 
 Two macro rows take 67.2 um of the 104.22 um core height, leaving 37.0 um
 for the north band, the crossbar channel and the south band. Two pairs with

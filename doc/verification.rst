@@ -375,6 +375,44 @@ where the earlier bad case (the first AND2x2 made an OR2x2) ended undecided
 after 28 minutes in R58 and R63, the new one was decided unequal in 21
 seconds on R63's netlist.
 
+Reset window check (osb_lp and osb_lp_1200)
+-------------------------------------------
+
+In the probe bench of ``osb_lp``'s copy each synchronizer's clocked copy is
+held to its rule as well: at every edge it is asserted exactly when the
+synchronized reset is asserted there and was at the edge before.
+
+Two-state simulation can't split a capture, so a reset whose assertion
+lands inside a ``core_clk`` edge's window is judged on the synthesized
+netlist in the simulator's four states (``tests/reset_window/reset_window_tb.sv``,
+with the cell models of the scan shift simulation). The flops of the
+reset's synchronizer that its port sets asynchronously are made unknown from
+10 ps before the edge to 10 ps after it, while the port falls, so every
+register that takes the synchronized reset into its next state takes X at
+that edge. The clocked copy samples its own first stage there, as a
+synchronizer stage does, and is settled to 0 in one trial and to 1 in
+another for the next cycle; its settling itself is not modelled.
+
+- Core reset: after both resets, ``STALL_LIMIT`` (12) is read over the ring,
+  and the core reset lands on each of the core edges 1 to 24 after the ring
+  edge that takes the request. The response must be known and either OK
+  with 12 or CORE_RESET with zero data, and after the reset ``STALL_LIMIT``
+  must read 12 and ``STATUS`` 0.
+- Ring reset: 5 is written to ``STALL_LIMIT``, and the ring reset lands on
+  each of those edges. Afterwards ``STALL_LIMIT`` must read a whole 12 or 5,
+  ``STATUS`` 0, and a response to the write that left before the reset must
+  be OK.
+
+``make osb_lp_reset_window`` runs the 96 trials on ``osb_lp``'s netlist at
+909 ps and ``make osb_lp_1200_reset_window`` at 833 ps; each passes. Both
+also run the bad case, release 1.2's synthesized netlist, which has no copy:
+it must fail in both sweeps, and fails with unknown bits in the read's
+response (core reset at edges 6 and 7) and with ``STALL_LIMIT`` unknown after
+the ring reset (edges 5 to 9). The check drives only the ring and the two
+resets, with the other ports idle, and it judges ``STALL_LIMIT`` and
+``STATUS`` alone. Release 1.1, release 1.2 and ``osb_1200`` keep the fault
+and are not run.
+
 What the bench does not check
 -----------------------------
 
