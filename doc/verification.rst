@@ -393,6 +393,11 @@ that edge. The clocked copy samples its own first stage there, as a
 synchronizer stage does, and is settled to 0 in one trial and to 1 in
 another for the next cycle; its settling itself is not modelled.
 
+The ring clock is asynchronous to ``core_clk``, so the edge at which a ring
+access is made depends on their phase: each trial starts its request at one
+of four phases of ``core_clk`` (the ring edge 0 to 40 ps after a quarter of
+the core period), and the sweeps below run at each.
+
 - Core reset: after both resets, ``STALL_LIMIT`` (12) is read over the ring,
   and the core reset lands on each of the core edges 1 to 24 after the ring
   edge that takes the request. The response must be known and either OK
@@ -403,12 +408,12 @@ another for the next cycle; its settling itself is not modelled.
   ``STATUS`` 0, and a response to the write that left before the reset must
   be OK.
 
-``make osb_lp_reset_window`` runs the 96 trials on ``osb_lp``'s netlist at
+``make osb_lp_reset_window`` runs the 384 trials on ``osb_lp``'s netlist at
 909 ps and ``make osb_lp_1200_reset_window`` at 833 ps; each passes. Both
 also run the bad case, release 1.2's synthesized netlist, which has no copy:
-it must fail in both sweeps, and fails with unknown bits in the read's
-response (core reset at edges 6 and 7) and with ``STALL_LIMIT`` unknown after
-the ring reset (edges 5 to 9). The check drives only the ring and the two
+it must fail in both sweeps, and fails at every phase with unknown bits in
+the read's response (core reset at edge 6 or 7) and with ``STALL_LIMIT``
+unknown after the ring reset. The check drives only the ring and the two
 resets, with the other ports idle, and it judges ``STALL_LIMIT`` and
 ``STATUS`` alone. Release 1.1, release 1.2 and ``osb_1200`` keep the fault
 and are not run.

@@ -8,9 +8,14 @@
 // stage at that edge as a synchronizer stage does, and is settled to 0 or 1 for the next cycle;
 // the settling itself is not modelled.
 //
+// The ring clock is asynchronous to core_clk, so the core edge at which a ring access is made
+// depends on their phase. Each trial starts the request at one of PHASES phases of core_clk at
+// the ring edge (the ring edge 0 to 40 ps after a quarter of the core period), so that for each
+// phase the sweep below lands the reset on the access edge.
+//
 // Core reset: STALL_LIMIT (12 after reset) is read over the ring, and the core reset lands on each
-// of the core edges 1 to LAST after the ring edge that takes the request, with the copy settling
-// to 0 and to 1. The response must be
+// of the core edges 1 to LAST after the ring edge that takes the request, at each phase, with the
+// copy settling to 0 and to 1. The response must be
 // known and either OK with 12 or CORE_RESET with zero data, and after the reset STALL_LIMIT must
 // read 12 and STATUS 0.
 //
@@ -25,6 +30,7 @@ module reset_window_tb;
 
   localparam int RING_PS = 4000;
   localparam int LAST = 24;
+  localparam int PHASES = 4;
   localparam logic [9:0] NODE = 10'd37;
   localparam logic [3:0] ADDR_STATUS = 4'd0;
   localparam logic [3:0] ADDR_STALL_LIMIT = 4'd6;
@@ -118,6 +124,26 @@ module reset_window_tb;
       #(RING_PS / 2);
     end
   end
+
+  // PHASE
+  // The request goes out at the falling ring edge after the one at which core_clk's last rising
+  // edge lies 0 to 40 ps past a quarter of its period times the phase.
+  realtime last_core_edge = 0.0;
+
+  always @(posedge core_clk)
+    last_core_edge = $realtime;
+
+  task automatic wait_phase(input int phase);
+    realtime target;
+    realtime offset;
+    target = phase * core_ps / PHASES;
+    forever begin
+      @(negedge ring_clk);
+      offset = $realtime - last_core_edge;
+      if (offset >= target && offset < target + 40)
+        break;
+    end
+  endtask
 
   // RESPONSES
   int          failures = 0;
@@ -249,11 +275,13 @@ module reset_window_tb;
     check_after("after the first reset", 32'd12, 32'd12);
 
     // CORE RESET UNDER A READ
+    for (int phase = 0; phase < PHASES; phase++)
     for (int edge_index = 1; edge_index <= LAST; edge_index++)
       for (int settle = 0; settle < 2; settle++) begin
         int earlier;
-        trial = $sformatf("core reset at edge %0d, copy settles to %0d", edge_index, settle);
+        trial = $sformatf("core reset at phase %0d, edge %0d, copy settles to %0d", phase, edge_index, settle);
         reset_both();
+        wait_phase(phase);
         earlier = responses;
         fork
           send(1'b0, ADDR_STALL_LIMIT, 32'd0);
@@ -273,11 +301,13 @@ module reset_window_tb;
       end
 
     // RING RESET UNDER A WRITE
+    for (int phase = 0; phase < PHASES; phase++)
     for (int edge_index = 1; edge_index <= LAST; edge_index++)
       for (int settle = 0; settle < 2; settle++) begin
         int earlier;
-        trial = $sformatf("ring reset at edge %0d, copy settles to %0d", edge_index, settle);
+        trial = $sformatf("ring reset at phase %0d, edge %0d, copy settles to %0d", phase, edge_index, settle);
         reset_both();
+        wait_phase(phase);
         earlier = responses;
         fork
           send(1'b1, ADDR_STALL_LIMIT, 32'd5);
