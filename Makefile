@@ -753,9 +753,10 @@ check: $(BUILD)/place/place.odb
 endif
 
 # The check must fail on a layout that breaks its rules, and on three cases made from the level's
-# placed design, each just past one bound: the channel of banks 0 and 1 a site short of rows, bank 1
-# 0.001 um closer to those rows than its keep-out in x, and the upper row of banks 0.001 um closer
-# to the row above bank 0 than the keep-out in y.
+# placed design, each just past one bound: the rows of the channel of banks 0 and 1 cut to 13.986 um
+# (the longest whole number of sites under 14 um), bank 1 0.001 um closer to those rows than its
+# keep-out in x, and the upper row of banks 0.001 um closer to the row above bank 0 than the
+# keep-out in y.
 BAD_FLOORPLAN = $(REPORTS)/bad_floorplan
 BAD_FLOORPLAN_rows_short = FAIL the channel of banks 0 and 1 has [0-9.]* um of rows, under 14.0 um
 BAD_FLOORPLAN_keepout_x  = FAIL [0-9]* rows of the channel of banks 0 and 1 enter a keep-out of 2.16 um

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write a bad case of the floorplan check from a placed DEF, just past one of its bounds.
 
-rows_short  drops the eastmost site of every row in the channel of banks 0 and 1, so the channel
-            has one site (0.054 um) less of rows.
+rows_short  cuts every row in the channel of banks 0 and 1 at its east end to the longest whole
+            number of sites under 14 um (13.986 um), or by one site where it is that short already.
 keepout_x   moves bank 1 west until the channel's rows stand 0.001 um inside its 2.16 um keep-out.
 keepout_y   moves bank 0's row of banks north until the nearest row above bank 0 stands 0.001 um
             inside its 1.08 um keep-out.
@@ -13,6 +13,7 @@ import sys
 
 KEEPOUT_X = 2160
 KEEPOUT_Y = 1080
+CHANNEL_ROWS = 14000
 MACRO = "fakeregfile_128x64"
 ROW = re.compile(r"^(\s*ROW\s+\S+\s+\S+\s+)(-?\d+)\s+(-?\d+)(\s+\S+\s+DO\s+)(\d+)(\s+BY\s+1\s+STEP\s+)(\d+)(\s+0\s*;.*)$")
 BANK = re.compile(r"^(\s*-\s+g_bank\\\[(\d+)\\\]\S*\s+" + MACRO + r"\s+\+\s+\w+\s+\(\s+)(-?\d+)\s+(-?\d+)(\s+\)\s+\S+\s*;.*)$")
@@ -69,11 +70,16 @@ def main():
         sys.exit("bad_floorplan.py: no rows in the channel of banks 0 and 1")
 
     if args.case == "rows_short":
+        # The longest whole number of sites under the channel's 14 um, or one site less than the row
+        # has where it is already that short.
+        site = int(rows[channel[0]].group(7))
+        under = int((CHANNEL_ROWS * scale - 1) // site)
         for index in channel:
             match = rows[index]
+            count = min(int(match.group(5)) - 1, under)
             lines[index] = "%s%s %s%s%d%s%s%s" % (match.group(1), match.group(2), match.group(3), match.group(4),
-                                                int(match.group(5)) - 1, match.group(6), match.group(7), match.group(8))
-        print("rows_short: %d channel rows one site shorter" % len(channel))
+                                                count, match.group(6), match.group(7), match.group(8))
+        print("rows_short: %d channel rows cut to at most %d sites (%.3f um)" % (len(channel), under, under * site / units))
     elif args.case == "keepout_x":
         row_end = max(row_box(rows[index])[2] for index in channel)
         shift = east[0] - row_end - round(KEEPOUT_X * scale) + 1
