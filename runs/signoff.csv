@@ -50,19 +50,19 @@ osb_eco1,wire_length_um,451488
 osb_lp,bench_array_bits_per_cycle,512
 osb_lp,bench_cycles,10569
 osb_lp,bench_operand_latency_cycles,5
-osb_lp,cell_area_um2,6567.14
+osb_lp,cell_area_um2,6599.21
 osb_lp,core_area_um2,16405.3
 osb_lp,die_area_um2,16975.1
 osb_lp,excepted_endpoints,194
 osb_lp,exceptions,12
-osb_lp,hold_slack_ns,0.00922
+osb_lp,hold_slack_ns,0.010076
 osb_lp,max_delays_ns,0.909
 osb_lp,period_ns,0.909
-osb_lp,power_mw,72.6225
-osb_lp,setup_slack_ns,0.044758
-osb_lp,synth_cells,36923
-osb_lp,timed_endpoints,32727
-osb_lp,wire_length_um,460633
+osb_lp,power_mw,72.2991
+osb_lp,setup_slack_ns,0.044663
+osb_lp,synth_cells,37438
+osb_lp,timed_endpoints,32733
+osb_lp,wire_length_um,453870
 osb_lp_1200,bench_array_bits_per_cycle,512
 osb_lp_1200,bench_cycles,10569
 osb_lp_1200,bench_operand_latency_cycles,5
