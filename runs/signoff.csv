@@ -66,16 +66,16 @@ osb_lp,wire_length_um,453870
 osb_lp_1200,bench_array_bits_per_cycle,512
 osb_lp_1200,bench_cycles,10569
 osb_lp_1200,bench_operand_latency_cycles,5
-osb_lp_1200,cell_area_um2,6660.83
+osb_lp_1200,cell_area_um2,6629.83
 osb_lp_1200,core_area_um2,16405.3
 osb_lp_1200,die_area_um2,16975.1
-osb_lp_1200,excepted_endpoints,198
+osb_lp_1200,excepted_endpoints,194
 osb_lp_1200,exceptions,12
-osb_lp_1200,hold_slack_ns,0.008935
+osb_lp_1200,hold_slack_ns,0.010046
 osb_lp_1200,max_delays_ns,0.833
 osb_lp_1200,period_ns,0.833
-osb_lp_1200,power_mw,79.7693
-osb_lp_1200,setup_slack_ns,0.010857
-osb_lp_1200,synth_cells,36923
-osb_lp_1200,timed_endpoints,32731
-osb_lp_1200,wire_length_um,483785
+osb_lp_1200,power_mw,79.4122
+osb_lp_1200,setup_slack_ns,0.011966
+osb_lp_1200,synth_cells,37438
+osb_lp_1200,timed_endpoints,32733
+osb_lp_1200,wire_length_um,466725
