@@ -27,7 +27,7 @@ Figures marked *(estimate)* rest on the register file's typical-only model.
 Speed grades
 ------------
 
-Release 1.5 comes in two grades, both with the register files' clocks gated,
+Release 1.6 comes in two grades, both with the register files' clocks gated,
 which share the outline, the pins and the abstract, so the partition places
 either in the same slot on the same grid. The rest of these notes describe
 release 1.2's layout, which the grades' placements follow, unless a
@@ -40,12 +40,12 @@ paragraph names the level.
    * - Level
      - Core period
      - Views
-   * - ``osb_lp``, the 1.1 GHz grade (release 1.4's, unchanged)
+   * - ``osb_lp``, the 1.1 GHz grade of release 1.6
      - 909 ps
      - ``views/osb.lef.gz``, and ``osb_slow.lib.gz``, ``osb_typical.lib.gz``,
        ``osb_fast.lib.gz``, ``osb_func.sdc.gz``, ``osb_shift.sdc.gz`` and
        ``MANIFEST.sha256`` in ``views/osb_lp``
-   * - ``osb_lp_1200``, the 1.2 GHz grade of release 1.5
+   * - ``osb_lp_1200``, the 1.2 GHz grade of release 1.6
      - 833 ps
      - ``views/osb.lef.gz`` (the same file), and the same six names in
        ``views/osb_lp_1200``
@@ -70,27 +70,32 @@ branch, and nothing at the block's pins changes. With ``scan_en`` high both
 gates pass every edge, so scan shift clocks the macros as before. From
 release 1.5 ``osb_lp_1200`` does the same at 1.2 GHz.
 
+Release 1.6 laid both grades out again (run R77, which R79 rebuilt), with
+each pair channel two sites wider than release 1.2's; the macros, pins and
+abstract stay release 1.2's. In both, the control and status registers and
+the ring node's response take the core reset at the first ``core_clk`` edge
+after ``rst_n`` falls, so a ring access at a core reset's first edge is
+answered OK with the registers as they were before the reset, and
+CORE_RESET from the second edge on (*Interface*, "Register ring").
+
 ``osb_lp``'s tree differs from release 1.2's, so the partition balances each
-level to its own views. The project's clock report timed ``osb_lp`` (R61's
-layout, which R63 rebuilt byte for byte) at SS and FF:
+level to its own views. The project's clock report timed ``osb_lp`` (R77's
+layout) at SS and FF:
 
 ======  ==============================  =======  ==============================  ======
 Corner  ``core_clk`` mean (min to max)  Skew     ``ring_clk`` mean (min to max)  Skew
 ======  ==============================  =======  ==============================  ======
-SS      305.1 ps (290.4 to 319.5)       29.1 ps  348.6 ps (347.4 to 350.7)       3.3 ps
-FF      173.6 ps (163.8 to 186.7)       23.0 ps  190.2 ps (188.7 to 192.4)       3.6 ps
+SS      275.1 ps (261.0 to 288.7)       27.7 ps  269.4 ps (268.2 to 270.4)       2.2 ps
+FF      155.6 ps (148.5 to 164.5)       16.1 ps  146.8 ps (145.5 to 148.2)       2.7 ps
 ======  ==============================  =======  ==============================  ======
 
-Its ``core_clk`` insertion at SS is 47 ps longer than release 1.2's, because
-the tree builder chose a deeper tree (7 to 9 levels against 5 to 6). The
-hand-off constraints of ``osb_lp`` refer the budgets to
-``u_accum.g_entry[0].entry[296]`` for ``core_clk``. Its clock pins accept the
-same transitions as release 1.2's, with at least 10.0 ps of hold at FF and
-28.0 ps at SS at the ends of the range (``make osb_lp_clock_pins`` on R61's
-layout). It draws 72.6 mW on the workload at the typical corner, 56.5 mW of
-it in the macros with 3.5 mW each beyond their Liberty (estimate), and
-30.5 mW at idle by the own power report, 28 mW of which is the limits' fixed
-3.5 mW a macro. Its static drop is at most 5.96 mV (0.85%) on either rail.
+The hand-off constraints of ``osb_lp`` refer the budgets to
+``u_accum.g_entry[0].entry[439]`` for ``core_clk``. Its clock pins accept the
+same transitions as release 1.2's, with at least 10.2 ps of hold at FF and 27.5 ps at SS at the ends of the range (``make osb_lp_clock_pins`` on R79's layout). It draws 72.3 mW on
+the workload at the typical corner, 56.5 mW of it in the macros with
+3.5 mW each beyond their Liberty (estimate), and 30.5 mW at idle by
+the own power report, 28 mW of which is the limits' fixed 3.5 mW a macro.
+Its static drop is at most 6.70 mV (0.96%) on either rail.
 
 The 1.2 GHz grade, timed by the same report on R58's layout:
 
@@ -111,27 +116,25 @@ typical corner, 83.4 mW of it in the macros at 3.82 mW each beyond their
 Liberty (estimate), and its static drop is at most 7.90 mV (1.13%) on either
 rail, within the block's share of 1.5%.
 
-``osb_lp_1200``, the 1.2 GHz grade of release 1.5, timed by the same report
-on R71's layout (which R72 rebuilt byte for byte):
+``osb_lp_1200``, the 1.2 GHz grade of release 1.6, timed by the same report
+on R77's layout:
 
 ======  ==============================  =======  ==============================  ======
 Corner  ``core_clk`` mean (min to max)  Skew     ``ring_clk`` mean (min to max)  Skew
 ======  ==============================  =======  ==============================  ======
-SS      285.2 ps (262.1 to 311.6)       49.5 ps  283.5 ps (276.8 to 284.3)       7.6 ps
-FF      161.2 ps (148.6 to 178.3)       29.7 ps  155.2 ps (151.8 to 156.1)       4.3 ps
+SS      272.4 ps (248.4 to 301.1)       52.7 ps  263.7 ps (263.0 to 264.8)       1.8 ps
+FF      155.8 ps (145.1 to 173.2)       28.1 ps  144.0 ps (143.2 to 145.7)       2.4 ps
 ======  ==============================  =======  ==============================  ======
 
-Its ``core_clk`` insertion at SS is 14.6 ps longer than ``osb_1200``'s, and as
-in ``osb_1200`` the writeback queue's registers are clocked about 28 ps after
-the tree, which sets most of its skew. Its hand-off constraints refer the
-budgets to ``u_read_seq.xbar_sel[6]`` for ``core_clk``. It draws 79.8 mW on
-the workload at 833 ps at the typical corner, 61.5 mW of it in the macros at
-3.82 mW each beyond their Liberty (estimate), and 33.2 mW at idle by the own
-power report, 30.56 mW of which is the limits' fixed figure. Its static drop
-is at most 6.63 mV (0.95%) on either rail. Its clock pins accept the same
-transitions as release 1.2's, with at least 10.0 ps of hold at FF and
-25.4 ps at SS at the ends of the range (``make osb_lp_1200_clock_pins`` on
-R71's layout).
+Its ``core_clk`` insertion at SS is 1.8 ps longer than ``osb_1200``'s, and as
+in ``osb_1200`` the writeback queue's registers are clocked after the tree by
+the grade's clock-gate delays, which sets most of its skew. Its hand-off constraints refer the
+budgets to ``u_residency.l_bind[2]`` for ``core_clk``. It draws 79.4 mW
+on the workload at 833 ps at the typical corner, 61.5 mW of it in the
+macros at 3.82 mW each beyond their Liberty (estimate), and 33.2 mW
+at idle by the own power report, 30.56 mW of which is the limits' fixed
+figure. Its static drop is at most 6.57 mV (0.94%) on either rail. Its clock
+pins accept the same transitions as release 1.2's, with at least 10.2 ps of hold at FF and 25.0 ps at SS at the ends of the range (``make osb_lp_1200_clock_pins`` on R79's layout).
 
 Outline and pins
 ----------------

@@ -1,6 +1,166 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 lays out both grades again with three mends (*Specification*,
+sections "Clocks, resets and modes" and "Floorplan"; *Verification*, "Reset
+window check"):
+
+1. In ``osb_lp`` and ``osb_lp_1200`` the registers that keep their contents
+   through a reset take a clocked copy of it, never its asynchronous
+   assertion: ``osb_regs`` and the ring node's response registers and
+   ``reg_valid`` the core reset's copy, the core side of the ring crossing
+   the ring reset's. A reset that lands inside the window of the edge at
+   which a ring access is made now gives a whole response and a register
+   written whole or not at all.
+2. The shift constraints time ``scan_out`` to the tester's strobe at 40% of
+   the shift period (an output delay of 6.0 ns, where 4.0 ns asked for the
+   bit only at 60%). Every level's hand-off shift constraints carry it.
+3. The floorplan check holds each pair channel to 14 um of rows between
+   keep-outs of 2.16 um in x and 1.08 um in y, with bad cases just past each
+   bound. ``osb_lp`` and ``osb_lp_1200`` widen each channel by two sites and
+   have 14.094 um of rows.
+
+Release 1.1, release 1.2 (``osb_eco1``) and ``osb_1200`` keep fault 1: their
+RTL has no reset copy, so a reset whose assertion lands inside that window
+can leave a ring response, or a register that the access writes, changed in
+part. They also keep release 1.1's floorplan, with 13.986 um of rows in each
+pair channel, 0.014 um under the 14 um, which their floorplan check lists as
+a miss. Their layouts are unchanged (GDS, netlist and SPEF checksums equal);
+only their hand-off shift constraints are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - State
+   * - RTL
+     - The frozen RTL (05f4f02) with ``eco/rtl.patch``, ``lp/rtl.patch`` and
+       ``reset/rtl.patch``, on a copy that make patches; the test patches
+       ``eco/tb.patch`` and ``lp/tb.patch``, and ``reset/tb.patch``, which
+       adds the probe check of the copies in a file of its own
+   * - 1.1 GHz grade (``osb_lp``)
+     - Layout of run R77, rebuilt by R79; Liberty, constraints and manifest
+       in ``views/osb_lp``, LEF shared with release 1.2
+   * - 1.2 GHz grade (``osb_lp_1200``)
+     - Layout of run R77, rebuilt by R79; Liberty, constraints and manifest
+       in ``views/osb_lp_1200``, LEF shared with release 1.2
+   * - ``osb_1200``, release 1.2, release 1.1
+     - Layouts as released; new hand-off shift constraints in
+       ``views/osb_1200``, ``views/`` and ``views/1.1``
+   * - Sign-off
+     - Run R79, ``make -j2 signoff`` on a clean checkout of 8914019:
+       SIGNOFF PASS for ``osb``, ``osb_eco1``, ``osb_1200``, ``osb_lp`` and
+       ``osb_lp_1200``, every ``[[rebuilt]]`` and ``[frozen]`` check passing;
+       own checks pass on the five layouts and their bad cases fail, the
+       floorplan check of the three levels with release 1.1's floorplan
+       failing on exactly their channels, the listed miss
+   * - Release bars
+     - Run R80, ``signoff run --release`` of ``osb_lp`` and ``osb_lp_1200`` on
+       R79's build with R79's record: SIGNOFF PASS for both (31 items, lock 3 of 3, record 18 of 18); at the release bars the mutants score 100% and 95% (control), with mutant 104 surviving
+   * - Run records
+     - "R74 to R80: reset copies, the scan strobe and the channel rows"
+
+Changes from 1.5
+~~~~~~~~~~~~~~~~
+
+- **Reset copies.** ``osb_reset_sync`` gives a second output, a clocked copy
+  of its reset: a first stage of its own, set by the port, and a flop that
+  takes it at each edge. The copy asserts at the first edge after the port
+  falls and is released at the same edge as the synchronized reset. In the
+  gated levels the core reset's copy clears ``osb_regs`` and gates the ring
+  node's response and ``reg_valid``, so the ring answers CORE_RESET from the
+  reset's second edge; an access at its first edge is made on the registers
+  as they were. The core side of the ring crossing takes the ring reset's
+  copy.
+- **Reset window check.** ``make osb_lp_reset_window`` and ``make
+  osb_lp_1200_reset_window`` run the synthesized netlist in four states with
+  each reset's assertion unknown around the edges of a ring access; release
+  1.2's netlist is the bad case and fails both sweeps. Both are part of
+  ``make signoff`` on their levels and of CI.
+- **Shift constraints.** ``scan_out``'s output delay is 6.0 ns.
+- **Floorplan check.** It measures the placement rows between the macros of
+  each pair and keeps rows and cells out of each macro grown by its
+  keep-out. ``scripts/bad_floorplan.py`` makes three bad cases from the
+  level's placed design. The levels with release 1.1's floorplan run it with
+  ``CHANNEL_ROWS_MISS=1``, which asks that it fail on exactly their four
+  channels and pass the rest.
+- **Floorplan.** The setting ``channel_slack_sites`` widens each pair channel
+  by that many sites, taken from the gap between the pairs; ``osb_lp`` and
+  ``osb_lp_1200`` set two. Their utilization setting is 48.8%, which keeps
+  the frozen die for the netlist with the copies (48.69% at the floorplan).
+
+Figures of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of R79 gives timing, power and IR; the own reports on R79's build
+give the clock, cell, power-group and path-class figures; the release bars
+are R80's. Release 1.5's figures (R63 and R71) are in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - ``osb_lp``
+     - ``osb_lp_1200``
+   * - Power on the workload (typical corner)
+     - 72.3 mW (72.6)
+     - 79.4 mW (79.8)
+   * - Power at idle (own report)
+     - 30.5 mW (30.5)
+     - 33.2 mW (33.2)
+   * - Setup at SS / TT / FF, func
+     - +44.7 / +163.1 / +218.9 ps
+     - +12.0 / +107.8 / +156.2 ps
+   * - Setup at SS, shift
+     - +0.84 ns (+0.85)
+     - +0.75 ns (+0.77)
+   * - ``scan_out`` at the 40% strobe, shift SS
+     - +3.78 ns (own report)
+     - +3.77 ns (own report)
+   * - Hold func and shift, SS / TT / FF
+     - +28.9 / +18.8 / +10.1 ps
+     - +23.9 / +15.8 / +10.0 ps
+   * - Macro gate enables at SS (own report)
+     - +65.4 ps (+68.3)
+     - +64.4 ps (+58.6)
+   * - Static drop VDD / VSS
+     - 4.7 / 6.7 mV
+     - 5.1 / 6.6 mV (6.4 / 6.6)
+   * - core_clk insertion mean at SS / FF
+     - 275.1 / 155.6 ps (305.1 / 173.6)
+     - 272.4 / 155.8 ps (285.2 / 161.2)
+   * - core_clk skew at SS / FF
+     - 27.7 / 16.1 ps (29.1 / 23.0)
+     - 52.7 / 28.1 ps (49.5 / 29.7)
+   * - Register files ahead at SS
+     - 54.2 to 64.5 ps
+     - 53.0 to 61.9 ps
+   * - Cells (own report), SLVT share
+     - 48,107, 2.52% (5.12%)
+     - 48,449, 11.52% (8.48%)
+   * - Utilization at the floorplan / final
+     - 48.69% / 54.5%
+     - 48.69% / 54.7%
+   * - Pair channel rows
+     - 14.094 um (13.986)
+     - 14.094 um (13.986)
+   * - Reset window check, trials passing
+     - 384 of 384 at 909 ps
+     - 384 of 384 at 833 ps
+   * - Mutants at the release bar (control)
+     - 95%, mutant 104 survives (90%)
+     - 95%, mutant 104 survives (90%)
+
+``osb_lp``'s ``core_clk`` tree is 30 ps shorter at SS than release 1.5's: the
+new placement, with wider channels and the netlist mapped anew, gave the tree
+builder other choices. ``osb_lp_1200``'s SLVT share rose from 8.48% to
+11.52% in the repairs of its new placement, within the 28% allowed.
+
 Release 1.5
 -----------
 

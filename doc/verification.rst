@@ -446,21 +446,23 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in the control logic, and
-runs both benches against each. With both benches it catches 100% and 95%
-(control). The release bars count the port bench alone, which catches 100%
-and 90% (control): mutant 106 (``op_issue & op_used`` stuck at 1 in bank 6's
-read enable) reads the macro in cycles whose data no output uses, and only
-the probe bench's read count catches it. Two of the control draw are not
-caught by any run:
+runs both benches against each. The figures below are those of the gated
+levels in release 1.6 (R79, R80); release 1.1, release 1.2 and ``osb_1200``
+keep their draw of release 1.5 (run records, "R65 to R73").
 
-- Mutant 98 (a bank's Q load enable stuck at 1) is set aside by the sign-off
-  command as a change that only loads reads which no output uses.
-- Mutant 101 (stage 1 of ``u_ring_core_reset`` never reset) survives. It
-  releases the core side of the ring crossing one core edge early, which
-  changes no port, because that side serves a request only after it has seen
-  the request low, and the ring side can't raise one for about three ring
-  edges. The probe bench's reset check catches it on the RTL, but the
-  mutant netlist is flat and the checker has nothing to bind to there.
+With both benches sign-off catches 100% and 100% (control). The release bars
+count the port bench alone, which catches 100% and 95% (control): mutant 104
+(``op_issue & op_used`` stuck at 1 in bank 6's read enable) reads the macro
+in cycles whose data no output uses, and only the probe bench's read count
+catches it. One mutant of the control draw, a bank's Q load enable stuck at
+1, is set aside by the sign-off command as a change that only loads reads
+which no output uses, and redrawn.
+
+In release 1.5's draw mutant 101 (stage 1 of ``u_ring_core_reset`` never
+reset) survived both benches in the mutant netlist and was caught by the
+probe bench's reset check on the RTL. In the gated levels of release 1.6 that
+stage has no load, since the core side of the ring crossing takes the clocked
+copy, and the mutant is not among the survivors.
 
 Four-state check
 ----------------

@@ -657,6 +657,69 @@ record check holds later runs to it.
      - 0
      - 0
      - 8,996 um2, 55%
+   * - R74
+     - work tree with the first reset copies (as in 98b4361) and eae3b64's shift constraints, release 1.2's floorplan
+     - GDS and views; not signed off (13.986 um channel rows)
+     - +42.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - not read
+   * - R75
+     - R74 with two sites of channel slack from the west block
+     - placement; floorplan check fails two fill pins; stopped in detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - not read
+   * - R76
+     - work tree of 98b4361 (first reset copies) with the floorplan of ad00e2f
+     - GDS and views of both levels; sign-off fails crossings (copy on stage 1)
+     - +11.9 (sign-off, ``osb_lp_1200``)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0
+     - not read
+   * - R77
+     - clean clone of f79268d with 8a04b0d's utilization setting
+     - GDS and views of both levels; crossings, slack and electrical pass
+     - +12.0 (sign-off, ``osb_lp_1200``)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - not read
+   * - R78
+     - 0656d06, clean checkout, ``make -j2 signoff``
+     - stopped in the layout stages (the reset window check's miss at 833 ps)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+   * - R79
+     - 8914019, clean checkout, ``make -j2 signoff SIGNOFF_FLAGS=--record``
+     - five layouts to GDS and views, five sign-off runs (SIGNOFF PASS), own checks
+     - +12.0 (sign-off, ``osb_lp_1200``)
+     - 0
+     - +10.0 (sign-off)
+     - 0
+     - 0
+     - 6,599 um2 cells (``osb_lp``, sign-off)
+   * - R80
+     - fa9cc75 and 1416bc1 with R79's record, ``signoff run --release`` on R79's build
+     - release bars of ``osb_lp`` and ``osb_lp_1200``
+     - as R79
+     - 0
+     - as R79
+     - 0
+     - 0
+     - as R79
 
 R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
 routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
@@ -701,4 +764,5 @@ Records
    r60_osb_lp
    r63_release
    r65_osb_lp_1200
+   r74_reset_copies
    p01_ci_placement
