@@ -720,6 +720,15 @@ record check holds later runs to it.
      - 0
      - 0
      - as R79
+   * - R81
+     - 5b14c13, clean checkout on a new machine, ``make -j2 signoff THREADS=8``
+     - five layouts to GDS and views, five sign-off runs (SIGNOFF PASS), own checks; committed views rebuilt unchanged
+     - as R79
+     - 0
+     - as R79
+     - 0
+     - 0
+     - as R79
 
 R06 repeated R05 with the macro branches aimed at 70 ps and the extraction read back in every
 routed stage. The tree's taps came out the same and so did the layout, so it has no record. With
